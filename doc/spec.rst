@@ -614,20 +614,27 @@ cycles without contention.
    * - 3
      - parent result input register, after up to 800 um of repeated wire
    * - 4
-     - step beat in the controller's ``cfg_`` register in the center block
+     - the controller's local copy of the sign word, one for each tile
    * - 5
-     - corridor register of the tile's ``cfg_`` bus, driving the tile's pins
+     - step beat in the controller's ``cfg_`` issue register
    * - 6
-     - tile ``cfg_`` input register
+     - corridor register of the tile's ``cfg_`` bus, driving the tile's pins
    * - 7
+     - tile ``cfg_`` input register
+   * - 8
      - setting register updated, seen at the ``fe_`` port
 
 The first placement of the top missed the inner-edge budget on the ``cfg_``
 bus of the outer tiles by up to 1.5 ns, because the bus runs up to 950 um
 from the controller. The parent therefore registers the ``cfg_`` bus once more
-each way between the center block and each tile, which is the plan's fallback,
-and the loop takes 7 cycles against the limit of 9 (measured by the testbench
-as ``settings_loop_cycles``).
+each way between the center block and each tile, which is the plan's fallback.
+The placement after that change still missed by 0.9 ns, because the
+controller's logic for each tile took the sign word, the phase and the APB
+beat from the middle of the strip in the same cycle as its step. Each tile's
+part of the controller therefore works from registered copies of those
+broadcasts and reports its settled flag and issued beats from registers, so
+that it can sit near the tile's corridor. The loop takes 8 cycles against the
+limit of 9 (measured by the testbench as ``settings_loop_cycles``).
 
 Absorption
 ~~~~~~~~~~

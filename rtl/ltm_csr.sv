@@ -118,7 +118,8 @@ module ltm_csr
   logic             read_valid;
   logic [15:0]      read_data;
   logic [15:0]      read_answer;
-  logic [TILES-1:0] pending_next;
+  logic [TILES-1:0] access_wait;
+  logic [TILES-1:0] wait_next;
 
   // address map
   assign bank_field = command_address[15:11];
@@ -305,8 +306,8 @@ module ltm_csr
     endcase
   end
 
-  // execution
-  assign pending_next = access_valid & ~access_issued;
+  // execution. A tile beat is posted once and reported back once issued.
+  assign wait_next = access_wait & ~access_issued;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -316,12 +317,14 @@ module ltm_csr
       bank <= '0;
       register_index <= '0;
       access_valid <= '0;
+      access_wait <= '0;
       map_valid <= '0;
       command_done <= 1'b0;
       command_rdata <= '0;
       command_error <= 1'b0;
     end else begin
       command_done <= 1'b0;
+      access_valid <= '0;
       map_valid <= '0;
 
       case (state)
@@ -346,11 +349,13 @@ module ltm_csr
 
             TARGET_TILE: begin
               access_valid[tile] <= 1'b1;
+              access_wait[tile] <= 1'b1;
               state <= STATE_TILE_ISSUE;
             end
 
             TARGET_BROADCAST: begin
               access_valid <= '1;
+              access_wait <= '1;
               state <= STATE_TILE_ISSUE;
             end
 
@@ -370,8 +375,8 @@ module ltm_csr
 
         // one beat a tile, in a cycle without a step beat
         STATE_TILE_ISSUE: begin
-          access_valid <= pending_next;
-          if (pending_next == '0) begin
+          access_wait <= wait_next;
+          if (wait_next == '0) begin
             if (command_write) begin
               command_done <= 1'b1;
               command_rdata <= '0;

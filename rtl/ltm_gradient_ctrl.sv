@@ -27,7 +27,8 @@ module ltm_gradient_ctrl
   output logic [1:0]             phase,
   output logic [TILES-1:0]       fail,
 
-  // apb beats, issued in cycles without a step beat
+  // apb beats: one posting pulse a tile, issued in a cycle without a step
+  // beat and reported back by a pulse on access_issued
   input  logic [TILES-1:0]       access_valid,
   input  logic                   access_write,
   input  logic [7:0]             access_address,
@@ -60,8 +61,8 @@ module ltm_gradient_ctrl
   logic             ceiling_hit;
   logic [TILES-1:0] tile_settled;
   logic             all_settled;
+  logic             dwell_closed;
   logic [3:0]       mirror_offset;
-  logic [7:0]       step_address;
 
   assign all_settled = &tile_settled;
   assign busy = state != STATE_IDLE;
@@ -79,10 +80,12 @@ module ltm_gradient_ctrl
       done_event <= 1'b0;
       phase_start <= 1'b0;
       ceiling_hit <= 1'b0;
+      dwell_closed <= 1'b0;
       train_request <= 1'b0;
       request_phase <= '0;
       request_offset <= '0;
     end else begin
+      dwell_closed <= dwell_complete;
       train_request <= 1'b0;
       phase_start <= 1'b0;
       ceiling_hit <= 1'b0;
@@ -118,8 +121,10 @@ module ltm_gradient_ctrl
           state <= STATE_WAIT;
         end
 
+        // The tiles' settled flags arrive three cycles after the last sign
+        // word, and the close one cycle later.
         STATE_WAIT: begin
-          if (dwell_complete) begin
+          if (dwell_closed) begin
             steering <= 1'b0;
             state <= STATE_DECIDE;
           end
@@ -152,32 +157,34 @@ module ltm_gradient_ctrl
     end
   end
 
-  always_comb begin
-    case (phase)
-      PHASE_SKEW: step_address = ADDR_WIRE_SKEW;
-      PHASE_EQ: step_address = ADDR_WIRE_EQ;
-      default: step_address = ADDR_CMP_OFFSET;
-    endcase
-  end
-
-  // steered code registers addressed by an apb beat, the same for every tile.
-  // No sign steers wire 5, so its codes need no copy.
-  logic [COMPARATORS-1:0] write_skew;
-  logic [COMPARATORS-1:0] write_eq;
-  logic [COMPARATORS-1:0] write_offset;
-
-  always_comb begin
-    for (int index = 0; index < COMPARATORS; index++) begin
-      write_skew[index] = access_address == ADDR_WIRE_SKEW + 8'(index);
-      write_eq[index] = access_address == ADDR_WIRE_EQ + 8'(index);
-      write_offset[index] = access_address == ADDR_CMP_OFFSET + 8'(index);
-    end
-  end
-
+  // Each tile's copy works from registered copies of the broadcasts, so that
+  // it can sit near the tile's corridor with one long hop a cycle.
   for (genvar tile = 0; tile < TILES; tile++) begin : g_tile
     logic                                        step_now;
     logic                                        write_now;
+    logic                                        access_ready;
+    logic                                        access_now;
     logic [COMPARATORS-1:0][1:0]                 step;
+    logic [COMPARATORS-1:0]                      write_skew;
+    logic [COMPARATORS-1:0]                      write_eq;
+    logic [COMPARATORS-1:0]                      write_offset;
+    logic [7:0]                                  local_step_address;
+
+    // local copies
+    logic                                        local_sign_valid;
+    logic [31:0]                                 local_sign_word;
+    logic                                        local_steering;
+    logic                                        local_phase_start;
+    logic                                        local_ceiling_hit;
+    logic                                        local_busy;
+    logic                                        local_clear;
+    logic                                        local_posted;
+    logic                                        local_pending;
+    logic [1:0]                                  local_phase;
+    logic [3:0]                                  local_settle_count;
+    logic                                        local_write;
+    logic [7:0]                                  local_address;
+    logic [15:0]                                 local_wdata;
 
     // copies of the steered codes and the settling state
     logic [COMPARATORS-1:0][WIRE_SKEW_BITS-1:0]  skew;
@@ -197,10 +204,73 @@ module ltm_gradient_ctrl
     logic                                        state_load;
     logic                                        state_clk;
 
-    assign step_now = steering && sign_valid[tile];
-    assign access_issued[tile] = access_valid[tile] && !step_now;
-    assign write_now = access_issued[tile] && access_write;
-    assign tile_settled[tile] = &settled;
+    always_ff @(posedge clk) begin
+      if (!rst_tile_n[tile]) begin
+        local_sign_valid <= 1'b0;
+        local_steering <= 1'b0;
+        local_phase_start <= 1'b0;
+        local_ceiling_hit <= 1'b0;
+        local_busy <= 1'b0;
+        local_clear <= 1'b0;
+        local_posted <= 1'b0;
+        local_phase <= PHASE_SKEW;
+        local_settle_count <= '0;
+      end else begin
+        local_sign_valid <= sign_valid[tile];
+        local_steering <= steering;
+        local_phase_start <= phase_start;
+        local_ceiling_hit <= ceiling_hit;
+        local_busy <= busy;
+        local_clear <= train_start && !busy;
+        local_posted <= access_valid[tile];
+        local_phase <= phase;
+        local_settle_count <= settle_count;
+      end
+    end
+
+    // payloads, read only with their valid copies
+    always_ff @(posedge clk) begin
+      local_sign_word <= sign_word[tile];
+      local_write <= access_write;
+      local_address <= access_address;
+      local_wdata <= access_wdata;
+    end
+
+    always_comb begin
+      case (local_phase)
+        PHASE_SKEW: local_step_address = ADDR_WIRE_SKEW;
+        PHASE_EQ: local_step_address = ADDR_WIRE_EQ;
+        default: local_step_address = ADDR_CMP_OFFSET;
+      endcase
+    end
+
+    // steered code registers addressed by an apb beat. No sign steers wire 5,
+    // so its codes need no copy.
+    always_comb begin
+      for (int index = 0; index < COMPARATORS; index++) begin
+        write_skew[index] = local_address == ADDR_WIRE_SKEW + 8'(index);
+        write_eq[index] = local_address == ADDR_WIRE_EQ + 8'(index);
+        write_offset[index] = local_address == ADDR_CMP_OFFSET + 8'(index);
+      end
+    end
+
+    // a posted beat waits here while steps go first
+    assign step_now = local_steering && local_sign_valid;
+    assign access_ready = local_posted || local_pending;
+    assign access_now = access_ready && !step_now;
+    assign write_now = access_now && local_write;
+
+    always_ff @(posedge clk) begin
+      if (!rst_tile_n[tile]) begin
+        local_pending <= 1'b0;
+        access_issued[tile] <= 1'b0;
+        tile_settled[tile] <= 1'b0;
+      end else begin
+        local_pending <= access_ready && step_now;
+        access_issued[tile] <= access_now;
+        tile_settled[tile] <= &settled;
+      end
+    end
 
     for (genvar code = 0; code < COMPARATORS; code++) begin : g_code
       logic [1:0] sign_pair;
@@ -215,19 +285,19 @@ module ltm_gradient_ctrl
 
       // step from the sign and zero flags of the phase
       always_comb begin
-        case (phase)
+        case (local_phase)
           PHASE_SKEW: begin
-            sign_pair = sign_word[tile][6*code +: 2];
+            sign_pair = local_sign_word[6*code +: 2];
             value = 6'(skew[code]);
             top = 6'd31;
           end
           PHASE_EQ: begin
-            sign_pair = sign_word[tile][6*code + 2 +: 2];
+            sign_pair = local_sign_word[6*code + 2 +: 2];
             value = 6'(equalization[code]);
             top = 6'd15;
           end
           default: begin
-            sign_pair = sign_word[tile][6*code + 4 +: 2];
+            sign_pair = local_sign_word[6*code + 4 +: 2];
             value = offset[code];
             top = 6'd63;
           end
@@ -246,7 +316,7 @@ module ltm_gradient_ctrl
         settled_next[code] = settled[code];
         run_next[code] = run[code];
         previous_next[code] = previous[code];
-        if (phase_start) begin
+        if (local_phase_start) begin
           settled_next[code] = 1'b0;
           run_next[code] = '0;
           previous_next[code] = STEP_HOLD;
@@ -254,7 +324,7 @@ module ltm_gradient_ctrl
           if (outward) begin
             settled_next[code] = 1'b1;
           end else begin
-            settled_next[code] = run_count >= settle_count;
+            settled_next[code] = run_count >= local_settle_count;
             run_next[code] = run_count;
             previous_next[code] = raw == STEP_HOLD ? previous[code] : raw;
           end
@@ -270,24 +340,24 @@ module ltm_gradient_ctrl
         equalization_next[code] = equalization[code];
         offset_next[code] = offset[code];
         if (write_now && write_skew[code]) begin
-          skew_next[code] = access_wdata[WIRE_SKEW_BITS-1:0];
-        end else if (moves && phase == PHASE_SKEW) begin
+          skew_next[code] = local_wdata[WIRE_SKEW_BITS-1:0];
+        end else if (moves && local_phase == PHASE_SKEW) begin
           skew_next[code] = stepped[WIRE_SKEW_BITS-1:0];
         end
         if (write_now && write_eq[code]) begin
-          equalization_next[code] = access_wdata[WIRE_EQ_BITS-1:0];
-        end else if (moves && phase == PHASE_EQ) begin
+          equalization_next[code] = local_wdata[WIRE_EQ_BITS-1:0];
+        end else if (moves && local_phase == PHASE_EQ) begin
           equalization_next[code] = stepped[WIRE_EQ_BITS-1:0];
         end
         if (write_now && write_offset[code]) begin
-          offset_next[code] = access_wdata[CMP_OFFSET_BITS-1:0];
-        end else if (moves && phase == PHASE_OFFSET) begin
+          offset_next[code] = local_wdata[CMP_OFFSET_BITS-1:0];
+        end else if (moves && local_phase == PHASE_OFFSET) begin
           offset_next[code] = stepped;
         end
       end
     end
 
-    assign state_load = step_now || write_now || phase_start || !rst_tile_n[tile];
+    assign state_load = step_now || write_now || local_phase_start || !rst_tile_n[tile];
 
     ltm_clock_gate u_state_gate (
       .clk        (clk),
@@ -318,9 +388,9 @@ module ltm_gradient_ctrl
     always_ff @(posedge clk) begin
       if (!rst_tile_n[tile]) begin
         fail[tile] <= 1'b0;
-      end else if (train_start && !busy) begin
+      end else if (local_clear) begin
         fail[tile] <= 1'b0;
-      end else if ((ceiling_hit && !tile_settled[tile]) || (busy && sign_valid[tile] && sign_word[tile][30])) begin
+      end else if ((local_ceiling_hit && !(&settled)) || (local_busy && local_sign_valid && local_sign_word[30])) begin
         fail[tile] <= 1'b1;
       end
     end
@@ -331,7 +401,7 @@ module ltm_gradient_ctrl
         cfg_valid[tile] <= 1'b0;
         cfg_step[tile] <= 1'b0;
       end else begin
-        cfg_valid[tile] <= step_now || access_valid[tile];
+        cfg_valid[tile] <= step_now || access_ready;
         cfg_step[tile] <= step_now;
       end
     end
@@ -339,12 +409,12 @@ module ltm_gradient_ctrl
     always_ff @(posedge clk) begin
       if (step_now) begin
         cfg_write[tile] <= 1'b0;
-        cfg_addr[tile] <= step_address;
+        cfg_addr[tile] <= local_step_address;
         cfg_wdata[tile] <= {4'd0, STEP_HOLD, step};
       end else begin
-        cfg_write[tile] <= access_write;
-        cfg_addr[tile] <= access_address;
-        cfg_wdata[tile] <= access_wdata;
+        cfg_write[tile] <= local_write;
+        cfg_addr[tile] <= local_address;
+        cfg_wdata[tile] <= local_wdata;
       end
     end
   end

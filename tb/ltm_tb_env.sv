@@ -615,8 +615,8 @@ package ltm_tb_env_pkg;
           if (observed.edge_number > record.close_edge && observed.edge_number <= record.close_edge + 12) begin
             if (observed.edge_number - record.close_edge > loop_cycles)
               loop_cycles = int'(observed.edge_number - record.close_edge);
-            if (observed.edge_number - record.close_edge > 7)
-              fail($sformatf("%s: tile %0d took %0d cycles from the close at edge %0d to its new code, the Specification (Settings loop) gives 7",
+            if (observed.edge_number - record.close_edge > 8)
+              fail($sformatf("%s: tile %0d took %0d cycles from the close at edge %0d to its new code, the Specification (Settings loop) gives 8",
                              where, record.tile, observed.edge_number - record.close_edge, record.close_edge));
             break;
           end
