@@ -61,10 +61,9 @@ module ltm_gradient_ctrl
   logic             ceiling_hit;
   logic [TILES-1:0] tile_settled;
   logic             all_settled;
-  logic             dwell_closed;
+  logic [1:0]       dwell_closed;
   logic [3:0]       mirror_offset;
 
-  assign all_settled = &tile_settled;
   assign busy = state != STATE_IDLE;
   assign mirror_offset = {1'b0, mirror};
 
@@ -80,12 +79,14 @@ module ltm_gradient_ctrl
       done_event <= 1'b0;
       phase_start <= 1'b0;
       ceiling_hit <= 1'b0;
-      dwell_closed <= 1'b0;
+      dwell_closed <= '0;
+      all_settled <= 1'b0;
       train_request <= 1'b0;
       request_phase <= '0;
       request_offset <= '0;
     end else begin
-      dwell_closed <= dwell_complete;
+      dwell_closed <= {dwell_closed[0], dwell_complete};
+      all_settled <= &tile_settled;
       train_request <= 1'b0;
       phase_start <= 1'b0;
       ceiling_hit <= 1'b0;
@@ -121,10 +122,10 @@ module ltm_gradient_ctrl
           state <= STATE_WAIT;
         end
 
-        // The tiles' settled flags arrive three cycles after the last sign
-        // word, and the close one cycle later.
+        // The tiles' settled flags are gathered four cycles after the last
+        // sign word, and the close is delayed to one cycle later.
         STATE_WAIT: begin
-          if (dwell_closed) begin
+          if (dwell_closed[1]) begin
             steering <= 1'b0;
             state <= STATE_DECIDE;
           end

@@ -53,7 +53,10 @@ module ltm_result_collect
     end
   end
 
+  // ready is copied next to each tile's input registers, so that a sign word
+  // is recognized from local registers only
   for (genvar tile = 0; tile < TILES; tile++) begin : g_tile
+    logic                   local_ready;
     logic                   sign_now;
     logic                   class_now;
     logic                   merging;
@@ -72,8 +75,16 @@ module ltm_result_collect
     logic [2:0]             total_comparator;
     logic [COMPARATORS-1:0] request;
 
-    assign sign_now = ready && valid_in[tile] && kind_in[tile] == KIND_SIGN;
-    assign class_now = ready && valid_in[tile] && kind_in[tile] == KIND_CLASS && merging;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        local_ready <= 1'b0;
+      end else begin
+        local_ready <= ready;
+      end
+    end
+
+    assign sign_now = local_ready && valid_in[tile] && kind_in[tile] == KIND_SIGN;
+    assign class_now = local_ready && valid_in[tile] && kind_in[tile] == KIND_CLASS && merging;
     assign sign_valid[tile] = sign_now;
     assign sign_word[tile] = data_in[tile];
 
@@ -88,7 +99,7 @@ module ltm_result_collect
         beat <= '0;
         comparator <= '0;
       end else begin
-        if (ready && valid_in[tile] && last_in[tile]) begin
+        if (local_ready && valid_in[tile] && last_in[tile]) begin
           merging <= 1'b0;
         end
         if (class_now) begin
@@ -159,6 +170,7 @@ module ltm_result_collect
   logic [BANKS-1:0][1:0] bank_writes;
   logic [BANKS-1:0]      bank_complete;
   logic                  absorb_start;
+  logic                  absorb_end;
   logic [7:0]            absorb_count;
 
   assign absorb_start = |sign_valid && stream_merge && !merge_pending;
@@ -171,16 +183,27 @@ module ltm_result_collect
     end
   end
 
+  // The write counts clear in the cycle after a dwell's last merge rather than
+  // at the next dwell's first sign word, which would reach every bank from
+  // the far tiles in one cycle. No merge comes between the two.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     assign bank_complete[bank] = bank_writes[bank] == 2'd2
                               || (bank_writes[bank] == 2'd1 && merge_write[bank]);
 
     always_ff @(posedge clk) begin
-      if (!rst_n || absorb_start) begin
+      if (!rst_n || absorb_end) begin
         bank_writes[bank] <= 2'd0;
       end else if (merge_write[bank] && bank_writes[bank] != 2'd2) begin
         bank_writes[bank] <= bank_writes[bank] + 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      absorb_end <= 1'b0;
+    end else begin
+      absorb_end <= merge_pending && !absorb_start && &bank_complete;
     end
   end
 
