@@ -98,8 +98,10 @@ foreach net [$block getNets] {
   puts "[$net getName]: [llength $boxes] straps on $supply_layer"
 }
 
-# every layer below the supply layer is blocked over the whole tile, and
-# the supply layer only under its straps, so the parent can route between them
+# Every layer below the supply layer is blocked over the whole tile. The
+# supply layer's straps are its pins and get no blockage of their own: global
+# routing copies a macro's blockages on the layer below the top routing layer
+# onto the top layer, which closed M7 over every strap row.
 puts $lef "  OBS"
 foreach layer [$tech getLayers] {
   set level [$layer getRoutingLevel]
@@ -115,10 +117,6 @@ foreach layer [$tech getLayers] {
       puts $lef "      [rect $die]"
     }
   }
-}
-puts $lef "    LAYER $supply_layer ;"
-foreach box $straps {
-  puts $lef "      [rect $box]"
 }
 puts $lef "  END"
 puts $lef "END $name"

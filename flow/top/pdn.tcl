@@ -53,8 +53,22 @@ if {$pins_left < $pins_right} {
   set core [$block getCoreArea]
   set row [dict get $strip row]
   set clearance [expr {int(2.7 * $dbu)}]
-  odb::dbBlockage_create $block [expr {$pins_left - $clearance}] [expr {[$core yMax] - $row}] \
-    [expr {$pins_right + $clearance}] [$core yMax]
+  set keep_out [odb::dbBlockage_create $block [expr {$pins_left - $clearance}] [expr {[$core yMax] - $row}] \
+    [expr {$pins_right + $clearance}] [$core yMax]]
+
+  # no cell sits there, and the detailed placer counts a tap under a hard
+  # blockage as placed outside the rows (DPL-0033)
+  set keep_box [$keep_out getBBox]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(TAP_CELL_NAME)} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] > [$keep_box xMin] && [$box xMin] < [$keep_box xMax] && [$box yMax] > [$keep_box yMin] && [$box yMin] < [$keep_box yMax]} {
+      utl::info FLW 40 "Removed [$inst getName] under the adapter pins' keep-out."
+      odb::dbInst_destroy $inst
+    }
+  }
 }
 
 define_pdn_grid -name strip -voltage_domains CORE

@@ -33,23 +33,30 @@ proc strip_geometry {} {
   set corridor [expr {int(ceil($::env(CORRIDOR_HEIGHT) * $dbu / double($row))) * $row}]
   set height [expr {$corridor_bottom + $corridor + $margin}]
   set channel [expr {int(ceil($::env(TILE_CHANNEL) * $dbu / double($column))) * $column}]
-  set side [expr {4 * $tile_width + 3 * $channel}]
+
+  # Each tile's origin lies on a multiple of 0.432 um, common to the sites
+  # and to the M3 and M5 pitches, so that the parent's tracks meet every
+  # tile's pins as they meet T0's. Channels grow by less than 0.432 um.
+  set phase [expr {int(round(0.144 * $dbu))}]
+  set grid [expr {$column * $phase / [gcd $column $phase]}]
+  set tiles {}
+  set x 0
+  for {set t 0} {$t < 4} {incr t} {
+    lappend tiles [list $x $tile_y]
+    set x [expr {int(ceil(($x + $tile_width + $channel) / double($grid))) * $grid}]
+  }
+  set side [expr {[lindex $tiles 3 0] + $tile_width}]
+  set center_left [expr {$side + $channel}]
   set target [expr {$::env(STRIP_ASPECT) * $height}]
   set center [expr {int(round(($target - 2 * $side - 2 * $channel) / double($column))) * $column}]
-  set length [expr {2 * $side + 2 * $channel + $center}]
-  set center_left [expr {$side + $channel}]
   set center_right [expr {$center_left + $center}]
-
-  # tiles T0 to T3 left of the center block, T4 to T7 right of it
-  set tiles {}
-  for {set t 0} {$t < 8} {incr t} {
-    if {$t < 4} {
-      set x [expr {$t * ($tile_width + $channel)}]
-    } else {
-      set x [expr {$center_right + $channel + ($t - 4) * ($tile_width + $channel)}]
-    }
+  set x [expr {int(ceil(($center_right + $channel) / double($grid))) * $grid}]
+  for {set t 4} {$t < 8} {incr t} {
     lappend tiles [list $x $tile_y]
+    set last $x
+    set x [expr {int(ceil(($x + $tile_width + $channel) / double($grid))) * $grid}]
   }
+  set length [expr {$last + $tile_width}]
 
   # Ten mirrored pairs, pin edges facing the pair's own channel, five spread
   # evenly along each half of the center block. The middle is kept free of
@@ -85,4 +92,11 @@ proc strip_geometry {} {
     tile_width $tile_width tile_height $tile_height tiles $tiles \
     sram_width $sram_width sram_height $sram_height srams $srams \
     bumps $bumps]
+}
+
+proc gcd {a b} {
+  while {$b != 0} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
 }
