@@ -42,7 +42,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 34,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -665,9 +665,11 @@ comparators) within 96 cycles of its close.
      - 96
 
 Each bank takes two merges a dwell, one from each tile of its pair, in turn.
-A read-modify-write holds the single SRAM port for two cycles, so a bank is
-busy for four cycles of every dwell of at least 139 cycles. An APB access
-that a merge meets can delay it by one read-modify-write at most. The ABSORB
+A read-modify-write takes five cycles of the bank (read, capture, add,
+modify, write), of which two use the single SRAM port, so a bank is busy for
+ten cycles of every dwell of at least 139 cycles. An APB access that a merge
+meets can delay it by one read-modify-write at most, that is by up to four
+cycles. The ABSORB
 register counts from cycle 3, so the time from the close is ABSORB plus 3
 cycles. The testbench reports that time as ``absorb_cycles``.
 

@@ -4,8 +4,6 @@ module ltm_tb;
   import ltm_tb_pkg::*;
   import ltm_tb_env_pkg::*;
 
-  localparam real APB_PERIOD_NS = 5.0;
-
   ltm_tb_if bus ();
   ltm_tb_env env;
   real core_period_ns;

@@ -16,6 +16,8 @@ package ltm_tb_env_pkg;
     int irq_enable;
     code_event training_changes [TILES][$];
     longint setup_clock_edge;
+    real core_period_ns;
+    int absorb_trials;
 
     function int port_cmp_offset(int t, int k);
       return int'(bus.fe_cmp_offset[COMPARATORS * 6 * t + 6 * k +: 6]);
@@ -1610,6 +1612,8 @@ package ltm_tb_env_pkg;
       if (merged_first == 0 || merged_after == 0)
         fail("collisions: the map writes did not straddle the merges of their word");
 
+      test_absorb_banks();
+
       // map accesses wait for a clear
       apb_write(map_address(12, 77, 1), 32'h600d_f00d);
       apb_write(CSR_CTRL, CTRL_CLEAR);
@@ -1624,6 +1628,123 @@ package ltm_tb_env_pkg;
       check_map_word(12, 77, "map word after a clear");
     endtask
 
+    // core edges that ltm_tb has counted by a time between two core edges
+    function longint edges_by(real time_ns);
+      return longint'($floor(time_ns / core_period_ns - 0.5)) + 1;
+    endfunction
+
+    // One single dwell, and a map write launched a fixed number of APB cycles after
+    // its command. The command waits for an APB edge from which that distance is a
+    // fixed number of core edges, so the trials differ only in settle and bank.
+    task absorb_trial(int bank, int settle, int apb_cycles, int core_edges, output int absorb,
+                      output longint offset);
+      dwell_record record;
+      logic [31:0] data;
+      logic [31:0] value;
+      bit error;
+      bit cut;
+      real launch_ns;
+
+      // a new point each time, since the scoreboard sees a dwell start as a change of point
+      apb_write(CSR_POINT, 32'((10 + absorb_trials / 16) | ((absorb_trials % 16) << 8)));
+      absorb_trials++;
+      broadcast_write(REG_SETTLE, settle);
+
+      // let the crossing release the last access, so that the command is taken in its setup phase
+      repeat (6) @(negedge bus.clk_apb);
+      for (int waited = 0; edges_by($realtime + (apb_cycles + 0.5) * APB_PERIOD_NS)
+                           - edges_by($realtime + 0.5 * APB_PERIOD_NS) != core_edges; waited++) begin
+        if (waited > 200) begin
+          fail($sformatf("absorb trial: no APB edge lies %0d core edges before the one %0d cycles later",
+                         core_edges, apb_cycles));
+          break;
+        end
+        @(negedge bus.clk_apb);
+      end
+      launch_ns = $realtime;
+      score_close[0] = -1;
+      apb_transfer(1'b1, CSR_CTRL, CTRL_SINGLE, 1'b1, data, error, cut);
+      if (error || cut)
+        fail("absorb trial: the single dwell command was refused");
+      if ($realtime > launch_ns + apb_cycles * APB_PERIOD_NS)
+        fail("absorb trial: the command took longer than the map write's launch delay");
+      while ($realtime < launch_ns + (apb_cycles - 0.5) * APB_PERIOD_NS)
+        @(negedge bus.clk_apb);
+
+      offset = 0;
+      if (bank >= 0) begin
+        value = 32'h0a5b_0000 | 32'(settle);
+        apb_transfer(1'b1, map_address(bank, 200, 0), value, 1'b1, data, error, cut);
+        if (error || cut)
+          fail($sformatf("absorb trial: the map write to bank %0d was refused", bank));
+        maps.write_half(bank, 200, 0, value);
+        if (score_close[0] < 0)
+          fail("absorb trial: no dwell start was seen at the ports before the map write");
+        offset = setup_clock_edge - score_close[0];
+      end
+
+      wait_busy(1'b0, 2000, "absorb trial");
+      apb_read(CSR_ABSORB, data);
+      absorb = data[7:0];
+      while (dwell_queue.size() > 0) begin
+        record = dwell_queue.pop_front();
+        merge_record(record);
+      end
+    endtask
+
+    // Every bank serves its two merges alike, and the banks of one comparator get their
+    // counts in the same cycle. A map write swept across the merges of bank 3 and of
+    // bank 13 must therefore give the same ABSORB values, and at both ends of the sweep
+    // the value of an undisturbed dwell.
+    task test_absorb_banks();
+      localparam int APB_CYCLES = 27;
+      localparam int SETTLES = 10;
+      int banks [2] = '{3, 13};
+      int absorb [2][SETTLES];
+      int sorted [2][$];
+      longint offset;
+      longint offsets [SETTLES];
+      int core_edges;
+      int baseline;
+      int raised;
+      string line;
+
+      core_edges = int'($floor(APB_CYCLES * APB_PERIOD_NS / core_period_ns));
+      absorb_trials = 0;
+      arm(1'b0);
+      absorb_trial(-1, 0, APB_CYCLES, core_edges, baseline, offset);
+      raised = 0;
+      for (int index = 0; index < SETTLES; index++)
+        for (int side = 0; side < 2; side++) begin
+          absorb_trial(banks[side], index, APB_CYCLES, core_edges, absorb[side][index], offset);
+          if (side == 1 && offset != offsets[index])
+            fail($sformatf("absorb trials: a map write at settle %0d came %0d core edges after the close for bank 3, %0d for bank 13",
+                           index, offsets[index], offset));
+          offsets[index] = offset;
+          sorted[side].push_back(absorb[side][index]);
+          if (absorb[side][index] > baseline)
+            raised++;
+        end
+
+      for (int side = 0; side < 2; side++) begin
+        line = "";
+        for (int index = 0; index < SETTLES; index++)
+          line = {line, $sformatf(" %0d@%0d", absorb[side][index], offsets[index])};
+        $display("absorb trials, bank %0d, ABSORB@offset:%s (undisturbed %0d)", banks[side], line, baseline);
+        if (absorb[side][0] != baseline || absorb[side][SETTLES - 1] != baseline)
+          fail($sformatf("absorb trials: bank %0d reads ABSORB %0d and %0d at the ends of the sweep, an undisturbed dwell %0d",
+                         banks[side], absorb[side][0], absorb[side][SETTLES - 1], baseline));
+        sorted[side].sort();
+        check_map_word(banks[side], 200, "absorb trials, the written word");
+      end
+      disarm();
+      shadow_adopt_points();
+      if (raised == 0)
+        fail("absorb trials: no map write delayed the last merge, so the sweep missed the merges");
+      if (sorted[0] != sorted[1])
+        fail("absorb trials: a map write across the merges of bank 13 gives other ABSORB values than across bank 3");
+    endtask
+
     function new(virtual ltm_tb_if bus_handle);
       bus = bus_handle;
       maps = new();
@@ -1631,6 +1752,8 @@ package ltm_tb_env_pkg;
       // +apb_gap adds idle cycles between accesses, to look past a slave that needs them
       if (!$value$plusargs("apb_gap=%d", apb_gap))
         apb_gap = 0;
+      if (!$value$plusargs("period_ns=%f", core_period_ns))
+        core_period_ns = 0.888;
     endfunction
 
     // power-on reset of both domains, then the test that the plusargs name

@@ -7,6 +7,8 @@ package ltm_tb_pkg;
   localparam int LANE_BITS = 32;
   localparam int TILE_DATA_BITS = COMPARATORS * LANE_BITS;
 
+  localparam real APB_PERIOD_NS = 5.0;
+
   localparam int COUNT_MAX = (1 << COUNT_BITS) - 1;
   localparam int RESULT_MAX = (1 << RESULT_BITS) - 1;
 
