@@ -7,7 +7,7 @@ NUM_CORES ?= 8
 export FLOW_HOME
 
 .PHONY: all bench xprop scan-tile mutants mutants-top mutants-tile coverage ci ci-flow \
-  tile-gp tile-place tile tile-views tile-checks \
+  tile-gp tile-place tile tile-views tile-checks scan-top \
   top-synth top-place top top-checks early early-tile early-top signoff clean
 
 all: tile tile-views top
@@ -95,6 +95,28 @@ scan-tile: build/scan/cell_models.v
 	  tests/scan/clock_gates.v build/scan/ltm_tile.v tests/scan/scan_flush_tb.sv
 	vvp -n build/scan/ltm_tile.vvp +chains=$(SCAN_REPORT) | tee build/scan/ltm_tile.log
 	tail -2 build/scan/ltm_tile.log | grep -q "^SCAN PASS"
+
+# The top's flush runs its netlist with the tile's: chains 0 to 31 pass
+# through the tiles (tile t's chain k is the top's chain 4t+k), 32 to 36 are
+# the parent's own.
+TOP_SCAN_WORK ?= build/top_route
+TOP_SCAN_ODB ?= $(TOP_SCAN_WORK)/results/asap7/ltm_top/base/6_final.odb
+TOP_SCAN_REPORT ?= $(TOP_SCAN_WORK)/reports/asap7/ltm_top/base/scan_chains.txt
+TOP_SCAN_TILE_ODB ?= $(TOP_SCAN_WORK)/tile_views/6_final.odb
+TOP_SCAN_TILE_REPORT ?= $(SCAN_REPORT)
+scan-top: build/scan/cell_models.v
+	SCAN_ODB=$(TOP_SCAN_TILE_ODB) SCAN_NETLIST=build/scan/ltm_top_tile.v \
+	  openroad -no_init -no_splash -exit tests/scan/write_netlist.tcl
+	SCAN_ODB=$(TOP_SCAN_ODB) SCAN_NETLIST=build/scan/ltm_top.v \
+	  openroad -no_init -no_splash -exit tests/scan/write_netlist.tcl
+	awk '{ for (t = 0; t < 8; t++) print 4 * t + $$1, $$2, "u_tile_" t "/" $$3 }' $(TOP_SCAN_TILE_REPORT) \
+	  > build/scan/ltm_top_chains.txt
+	cat $(TOP_SCAN_REPORT) >> build/scan/ltm_top_chains.txt
+	iverilog -g2012 -DLEVEL_TOP -o build/scan/ltm_top.vvp -s scan_flush_tb build/scan/cell_models.v \
+	  tests/scan/clock_gates.v tests/scan/fakeram.v build/scan/ltm_top_tile.v build/scan/ltm_top.v \
+	  tests/scan/scan_flush_tb.sv
+	vvp -n build/scan/ltm_top.vvp +chains=build/scan/ltm_top_chains.txt | tee build/scan/ltm_top.log
+	tail -2 build/scan/ltm_top.log | grep -q "^SCAN PASS"
 
 coverage:
 	signoff run -j 3 signoff/ltm_top.toml --only coverage --out build/signoff_coverage_top
