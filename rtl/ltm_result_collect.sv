@@ -17,6 +17,7 @@ module ltm_result_collect
 
   output logic [TILES-1:0]                    sign_valid,
   output logic [TILES-1:0][31:0]              sign_word,
+  output logic [TILES-1:0]                    sign_arrived,
 
   // merge requests, tile t comparator k at index 5t+k
   output logic [TILES*COMPARATORS-1:0]        merge_valid,
@@ -166,6 +167,22 @@ module ltm_result_collect
     end
   end
 
+  // The sign words' arrival crosses up to half the strip to the center
+  // block, through two registers on the way. The scheduler counts sign words
+  // from the same copy, so that the dwell's point is still held when the
+  // absorption takes it.
+  logic [TILES-1:0] sign_on_way;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sign_on_way <= '0;
+      sign_arrived <= '0;
+    end else begin
+      sign_on_way <= sign_valid;
+      sign_arrived <= sign_on_way;
+    end
+  end
+
   // absorption, from the first sign word to the last merge write of the dwell
   logic [BANKS-1:0][1:0] bank_writes;
   logic [BANKS-1:0]      bank_complete;
@@ -173,7 +190,7 @@ module ltm_result_collect
   logic                  absorb_end;
   logic [7:0]            absorb_count;
 
-  assign absorb_start = |sign_valid && stream_merge && !merge_pending;
+  assign absorb_start = |sign_arrived && stream_merge && !merge_pending;
 
   // every tile measures the same point, held here until the next merging dwell
   always_ff @(posedge clk) begin
@@ -214,7 +231,7 @@ module ltm_result_collect
       absorb_cycles <= '0;
     end else if (absorb_start) begin
       merge_pending <= 1'b1;
-      absorb_count <= 8'd1;
+      absorb_count <= 8'd3;
     end else if (merge_pending) begin
       if (absorb_count != 8'hff) begin
         absorb_count <= absorb_count + 1'b1;

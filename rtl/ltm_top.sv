@@ -130,6 +130,7 @@ module ltm_top
   logic [4:0]                       stream_phase;
   logic [3:0]                       stream_offset;
   logic [TILES-1:0]                 sign_valid;
+  logic [TILES-1:0]                 sign_arrived;
   logic [TILES-1:0][31:0]           sign_word;
   logic [TILES*COMPARATORS-1:0]     merge_valid;
   logic [TILES-1:0][RESULT_BITS-1:0] merge_count;
@@ -331,7 +332,7 @@ module ltm_top
     .pattern       (pattern),
     .point_phase   (point_phase),
     .point_offset  (point_offset),
-    .sign_valid    (sign_valid),
+    .sign_valid    (sign_arrived),
     .merge_pending (merge_pending),
     .busy          (dwell_busy),
     .dwell_complete(dwell_complete),
@@ -359,6 +360,7 @@ module ltm_top
     .stream_offset(stream_offset),
     .sign_valid   (sign_valid),
     .sign_word    (sign_word),
+    .sign_arrived (sign_arrived),
     .merge_valid  (merge_valid),
     .merge_count  (merge_count),
     .merge_word   (merge_word),
