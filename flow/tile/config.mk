@@ -48,6 +48,8 @@ export POST_DETAIL_PLACE_TCL = flow/common/place_repair.tcl
 
 # clock tree; repair waits for the tree, because the port budgets count from it
 export SKIP_CTS_REPAIR_TIMING = 1
+# the stock list builds the tree of BUFx24, whose stacked pairs set the drop
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export POST_CTS_TCL = flow/common/cts_repair.tcl
 export TIMING_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
