@@ -205,6 +205,9 @@ module ltm_gradient_ctrl
     logic                                        state_load;
     logic                                        state_clk;
 
+    // Synthesis would merge the tiles' equal copies into one set that serves
+    // the whole strip, so each copy is kept.
+    (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_tile_n[tile]) begin
         local_sign_valid <= 1'b0;
@@ -230,6 +233,7 @@ module ltm_gradient_ctrl
     end
 
     // payloads, read only with their valid copies
+    (* keep *)
     always_ff @(posedge clk) begin
       local_sign_word <= sign_word[tile];
       local_write <= access_write;

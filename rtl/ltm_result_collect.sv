@@ -76,6 +76,7 @@ module ltm_result_collect
     logic [2:0]             total_comparator;
     logic [COMPARATORS-1:0] request;
 
+    (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         local_ready <= 1'b0;
