@@ -85,825 +85,825 @@ reason = "answer held while the acknowledge or idle is raised, taken once the sy
 # flow/ir/bumps.tcl writes these points from the floorplan.
 [power.sources]
 VDD = [
-  ["M9", 34.740, 39.270],
-  ["M9", 34.740, 33.270],
-  ["M9", 34.740, 27.270],
-  ["M9", 31.740, 39.270],
-  ["M9", 31.740, 33.270],
-  ["M9", 31.740, 27.270],
-  ["M9", 28.740, 39.270],
-  ["M9", 28.740, 33.270],
-  ["M9", 28.740, 27.270],
-  ["M9", 25.740, 39.270],
-  ["M9", 25.740, 33.270],
-  ["M9", 25.740, 27.270],
-  ["M9", 22.740, 39.270],
-  ["M9", 22.740, 33.270],
-  ["M9", 22.740, 27.270],
-  ["M9", 19.740, 39.270],
-  ["M9", 19.740, 33.270],
-  ["M9", 19.740, 27.270],
-  ["M9", 16.740, 39.270],
-  ["M9", 16.740, 33.270],
-  ["M9", 16.740, 27.270],
-  ["M9", 134.740, 39.270],
-  ["M9", 134.740, 33.270],
-  ["M9", 134.740, 27.270],
-  ["M9", 131.740, 39.270],
-  ["M9", 131.740, 33.270],
-  ["M9", 131.740, 27.270],
-  ["M9", 128.740, 39.270],
-  ["M9", 128.740, 33.270],
-  ["M9", 128.740, 27.270],
-  ["M9", 125.740, 39.270],
-  ["M9", 125.740, 33.270],
-  ["M9", 125.740, 27.270],
-  ["M9", 122.740, 39.270],
-  ["M9", 122.740, 33.270],
-  ["M9", 122.740, 27.270],
-  ["M9", 119.740, 39.270],
-  ["M9", 119.740, 33.270],
-  ["M9", 119.740, 27.270],
-  ["M9", 116.740, 39.270],
-  ["M9", 116.740, 33.270],
-  ["M9", 116.740, 27.270],
-  ["M9", 234.740, 39.270],
-  ["M9", 234.740, 33.270],
-  ["M9", 234.740, 27.270],
-  ["M9", 231.740, 39.270],
-  ["M9", 231.740, 33.270],
-  ["M9", 231.740, 27.270],
-  ["M9", 228.740, 39.270],
-  ["M9", 228.740, 33.270],
-  ["M9", 228.740, 27.270],
-  ["M9", 225.740, 39.270],
-  ["M9", 225.740, 33.270],
-  ["M9", 225.740, 27.270],
-  ["M9", 222.740, 39.270],
-  ["M9", 222.740, 33.270],
-  ["M9", 222.740, 27.270],
-  ["M9", 219.740, 39.270],
-  ["M9", 219.740, 33.270],
-  ["M9", 219.740, 27.270],
-  ["M9", 216.740, 39.270],
-  ["M9", 216.740, 33.270],
-  ["M9", 216.740, 27.270],
-  ["M9", 334.740, 39.270],
-  ["M9", 334.740, 33.270],
-  ["M9", 334.740, 27.270],
-  ["M9", 331.740, 39.270],
-  ["M9", 331.740, 33.270],
-  ["M9", 331.740, 27.270],
-  ["M9", 328.740, 39.270],
-  ["M9", 328.740, 33.270],
-  ["M9", 328.740, 27.270],
-  ["M9", 325.740, 39.270],
-  ["M9", 325.740, 33.270],
-  ["M9", 325.740, 27.270],
-  ["M9", 322.740, 39.270],
-  ["M9", 322.740, 33.270],
-  ["M9", 322.740, 27.270],
-  ["M9", 319.740, 39.270],
-  ["M9", 319.740, 33.270],
-  ["M9", 319.740, 27.270],
-  ["M9", 316.740, 39.270],
-  ["M9", 316.740, 33.270],
-  ["M9", 316.740, 27.270],
-  ["M9", 434.740, 39.270],
-  ["M9", 434.740, 33.270],
-  ["M9", 434.740, 27.270],
-  ["M9", 431.740, 39.270],
-  ["M9", 431.740, 33.270],
-  ["M9", 431.740, 27.270],
-  ["M9", 428.740, 39.270],
-  ["M9", 428.740, 33.270],
-  ["M9", 428.740, 27.270],
-  ["M9", 425.740, 39.270],
-  ["M9", 425.740, 33.270],
-  ["M9", 425.740, 27.270],
-  ["M9", 422.740, 39.270],
-  ["M9", 422.740, 33.270],
-  ["M9", 422.740, 27.270],
-  ["M9", 419.740, 39.270],
-  ["M9", 419.740, 33.270],
-  ["M9", 419.740, 27.270],
-  ["M9", 416.740, 39.270],
-  ["M9", 416.740, 33.270],
-  ["M9", 416.740, 27.270],
-  ["M9", 534.740, 39.270],
-  ["M9", 534.740, 33.270],
-  ["M9", 534.740, 27.270],
-  ["M9", 531.740, 39.270],
-  ["M9", 531.740, 33.270],
-  ["M9", 531.740, 27.270],
-  ["M9", 528.740, 39.270],
-  ["M9", 528.740, 33.270],
-  ["M9", 528.740, 27.270],
-  ["M9", 525.740, 39.270],
-  ["M9", 525.740, 33.270],
-  ["M9", 525.740, 27.270],
-  ["M9", 522.740, 39.270],
-  ["M9", 522.740, 33.270],
-  ["M9", 522.740, 27.270],
-  ["M9", 519.740, 39.270],
-  ["M9", 519.740, 33.270],
-  ["M9", 519.740, 27.270],
-  ["M9", 516.740, 39.270],
-  ["M9", 516.740, 33.270],
-  ["M9", 516.740, 27.270],
-  ["M9", 634.740, 39.270],
-  ["M9", 634.740, 33.270],
-  ["M9", 634.740, 27.270],
-  ["M9", 631.740, 39.270],
-  ["M9", 631.740, 33.270],
-  ["M9", 631.740, 27.270],
-  ["M9", 628.740, 39.270],
-  ["M9", 628.740, 33.270],
-  ["M9", 628.740, 27.270],
-  ["M9", 625.740, 39.270],
-  ["M9", 625.740, 33.270],
-  ["M9", 625.740, 27.270],
-  ["M9", 622.740, 39.270],
-  ["M9", 622.740, 33.270],
-  ["M9", 622.740, 27.270],
-  ["M9", 619.740, 39.270],
-  ["M9", 619.740, 33.270],
-  ["M9", 619.740, 27.270],
-  ["M9", 616.740, 39.270],
-  ["M9", 616.740, 33.270],
-  ["M9", 616.740, 27.270],
-  ["M9", 734.740, 39.270],
-  ["M9", 734.740, 33.270],
-  ["M9", 734.740, 27.270],
-  ["M9", 731.740, 39.270],
-  ["M9", 731.740, 33.270],
-  ["M9", 731.740, 27.270],
-  ["M9", 728.740, 39.270],
-  ["M9", 728.740, 33.270],
-  ["M9", 728.740, 27.270],
-  ["M9", 725.740, 39.270],
-  ["M9", 725.740, 33.270],
-  ["M9", 725.740, 27.270],
-  ["M9", 722.740, 39.270],
-  ["M9", 722.740, 33.270],
-  ["M9", 722.740, 27.270],
-  ["M9", 719.740, 39.270],
-  ["M9", 719.740, 33.270],
-  ["M9", 719.740, 27.270],
-  ["M9", 716.740, 39.270],
-  ["M9", 716.740, 33.270],
-  ["M9", 716.740, 27.270],
-  ["M9", 834.740, 39.270],
-  ["M9", 834.740, 33.270],
-  ["M9", 834.740, 27.270],
-  ["M9", 831.740, 39.270],
-  ["M9", 831.740, 33.270],
-  ["M9", 831.740, 27.270],
-  ["M9", 828.740, 39.270],
-  ["M9", 828.740, 33.270],
-  ["M9", 828.740, 27.270],
-  ["M9", 825.740, 39.270],
-  ["M9", 825.740, 33.270],
-  ["M9", 825.740, 27.270],
-  ["M9", 822.740, 39.270],
-  ["M9", 822.740, 33.270],
-  ["M9", 822.740, 27.270],
-  ["M9", 819.740, 39.270],
-  ["M9", 819.740, 33.270],
-  ["M9", 819.740, 27.270],
-  ["M9", 816.740, 39.270],
-  ["M9", 816.740, 33.270],
-  ["M9", 816.740, 27.270],
-  ["M9", 934.740, 39.270],
-  ["M9", 934.740, 33.270],
-  ["M9", 934.740, 27.270],
-  ["M9", 931.740, 39.270],
-  ["M9", 931.740, 33.270],
-  ["M9", 931.740, 27.270],
-  ["M9", 928.740, 39.270],
-  ["M9", 928.740, 33.270],
-  ["M9", 928.740, 27.270],
-  ["M9", 925.740, 39.270],
-  ["M9", 925.740, 33.270],
-  ["M9", 925.740, 27.270],
-  ["M9", 922.740, 39.270],
-  ["M9", 922.740, 33.270],
-  ["M9", 922.740, 27.270],
-  ["M9", 919.740, 39.270],
-  ["M9", 919.740, 33.270],
-  ["M9", 919.740, 27.270],
-  ["M9", 916.740, 39.270],
-  ["M9", 916.740, 33.270],
-  ["M9", 916.740, 27.270],
-  ["M9", 1034.740, 39.270],
-  ["M9", 1034.740, 33.270],
-  ["M9", 1034.740, 27.270],
-  ["M9", 1031.740, 39.270],
-  ["M9", 1031.740, 33.270],
-  ["M9", 1031.740, 27.270],
-  ["M9", 1028.740, 39.270],
-  ["M9", 1028.740, 33.270],
-  ["M9", 1028.740, 27.270],
-  ["M9", 1025.740, 39.270],
-  ["M9", 1025.740, 33.270],
-  ["M9", 1025.740, 27.270],
-  ["M9", 1022.740, 39.270],
-  ["M9", 1022.740, 33.270],
-  ["M9", 1022.740, 27.270],
-  ["M9", 1019.740, 39.270],
-  ["M9", 1019.740, 33.270],
-  ["M9", 1019.740, 27.270],
-  ["M9", 1016.740, 39.270],
-  ["M9", 1016.740, 33.270],
-  ["M9", 1016.740, 27.270],
-  ["M9", 1134.740, 39.270],
-  ["M9", 1134.740, 33.270],
-  ["M9", 1134.740, 27.270],
-  ["M9", 1131.740, 39.270],
-  ["M9", 1131.740, 33.270],
-  ["M9", 1131.740, 27.270],
-  ["M9", 1128.740, 39.270],
-  ["M9", 1128.740, 33.270],
-  ["M9", 1128.740, 27.270],
-  ["M9", 1125.740, 39.270],
-  ["M9", 1125.740, 33.270],
-  ["M9", 1125.740, 27.270],
-  ["M9", 1122.740, 39.270],
-  ["M9", 1122.740, 33.270],
-  ["M9", 1122.740, 27.270],
-  ["M9", 1119.740, 39.270],
-  ["M9", 1119.740, 33.270],
-  ["M9", 1119.740, 27.270],
-  ["M9", 1116.740, 39.270],
-  ["M9", 1116.740, 33.270],
-  ["M9", 1116.740, 27.270],
-  ["M9", 1234.740, 39.270],
-  ["M9", 1234.740, 33.270],
-  ["M9", 1234.740, 27.270],
-  ["M9", 1231.740, 39.270],
-  ["M9", 1231.740, 33.270],
-  ["M9", 1231.740, 27.270],
-  ["M9", 1228.740, 39.270],
-  ["M9", 1228.740, 33.270],
-  ["M9", 1228.740, 27.270],
-  ["M9", 1225.740, 39.270],
-  ["M9", 1225.740, 33.270],
-  ["M9", 1225.740, 27.270],
-  ["M9", 1222.740, 39.270],
-  ["M9", 1222.740, 33.270],
-  ["M9", 1222.740, 27.270],
-  ["M9", 1219.740, 39.270],
-  ["M9", 1219.740, 33.270],
-  ["M9", 1219.740, 27.270],
-  ["M9", 1216.740, 39.270],
-  ["M9", 1216.740, 33.270],
-  ["M9", 1216.740, 27.270],
-  ["M9", 1334.740, 39.270],
-  ["M9", 1334.740, 33.270],
-  ["M9", 1334.740, 27.270],
-  ["M9", 1331.740, 39.270],
-  ["M9", 1331.740, 33.270],
-  ["M9", 1331.740, 27.270],
-  ["M9", 1328.740, 39.270],
-  ["M9", 1328.740, 33.270],
-  ["M9", 1328.740, 27.270],
-  ["M9", 1325.740, 39.270],
-  ["M9", 1325.740, 33.270],
-  ["M9", 1325.740, 27.270],
-  ["M9", 1322.740, 39.270],
-  ["M9", 1322.740, 33.270],
-  ["M9", 1322.740, 27.270],
-  ["M9", 1319.740, 39.270],
-  ["M9", 1319.740, 33.270],
-  ["M9", 1319.740, 27.270],
-  ["M9", 1316.740, 39.270],
-  ["M9", 1316.740, 33.270],
-  ["M9", 1316.740, 27.270],
-  ["M9", 1434.740, 39.270],
-  ["M9", 1434.740, 33.270],
-  ["M9", 1434.740, 27.270],
-  ["M9", 1431.740, 39.270],
-  ["M9", 1431.740, 33.270],
-  ["M9", 1431.740, 27.270],
-  ["M9", 1428.740, 39.270],
-  ["M9", 1428.740, 33.270],
-  ["M9", 1428.740, 27.270],
-  ["M9", 1425.740, 39.270],
-  ["M9", 1425.740, 33.270],
-  ["M9", 1425.740, 27.270],
-  ["M9", 1422.740, 39.270],
-  ["M9", 1422.740, 33.270],
-  ["M9", 1422.740, 27.270],
-  ["M9", 1419.740, 39.270],
-  ["M9", 1419.740, 33.270],
-  ["M9", 1419.740, 27.270],
-  ["M9", 1416.740, 39.270],
-  ["M9", 1416.740, 33.270],
-  ["M9", 1416.740, 27.270],
-  ["M9", 1534.740, 39.270],
-  ["M9", 1534.740, 33.270],
-  ["M9", 1534.740, 27.270],
-  ["M9", 1531.740, 39.270],
-  ["M9", 1531.740, 33.270],
-  ["M9", 1531.740, 27.270],
-  ["M9", 1528.740, 39.270],
-  ["M9", 1528.740, 33.270],
-  ["M9", 1528.740, 27.270],
-  ["M9", 1525.740, 39.270],
-  ["M9", 1525.740, 33.270],
-  ["M9", 1525.740, 27.270],
-  ["M9", 1522.740, 39.270],
-  ["M9", 1522.740, 33.270],
-  ["M9", 1522.740, 27.270],
-  ["M9", 1519.740, 39.270],
-  ["M9", 1519.740, 33.270],
-  ["M9", 1519.740, 27.270],
-  ["M9", 1516.740, 39.270],
-  ["M9", 1516.740, 33.270],
-  ["M9", 1516.740, 27.270],
-  ["M9", 1634.740, 39.270],
-  ["M9", 1634.740, 33.270],
-  ["M9", 1634.740, 27.270],
-  ["M9", 1631.740, 39.270],
-  ["M9", 1631.740, 33.270],
-  ["M9", 1631.740, 27.270],
-  ["M9", 1628.740, 39.270],
-  ["M9", 1628.740, 33.270],
-  ["M9", 1628.740, 27.270],
-  ["M9", 1625.740, 39.270],
-  ["M9", 1625.740, 33.270],
-  ["M9", 1625.740, 27.270],
-  ["M9", 1622.740, 39.270],
-  ["M9", 1622.740, 33.270],
-  ["M9", 1622.740, 27.270],
-  ["M9", 1619.740, 39.270],
-  ["M9", 1619.740, 33.270],
-  ["M9", 1619.740, 27.270],
-  ["M9", 1616.740, 39.270],
-  ["M9", 1616.740, 33.270],
-  ["M9", 1616.740, 27.270],
-  ["M9", 1734.740, 39.270],
-  ["M9", 1734.740, 33.270],
-  ["M9", 1734.740, 27.270],
-  ["M9", 1731.740, 39.270],
-  ["M9", 1731.740, 33.270],
-  ["M9", 1731.740, 27.270],
-  ["M9", 1728.740, 39.270],
-  ["M9", 1728.740, 33.270],
-  ["M9", 1728.740, 27.270],
-  ["M9", 1725.740, 39.270],
-  ["M9", 1725.740, 33.270],
-  ["M9", 1725.740, 27.270],
-  ["M9", 1722.740, 39.270],
-  ["M9", 1722.740, 33.270],
-  ["M9", 1722.740, 27.270],
-  ["M9", 1719.740, 39.270],
-  ["M9", 1719.740, 33.270],
-  ["M9", 1719.740, 27.270],
-  ["M9", 1716.740, 39.270],
-  ["M9", 1716.740, 33.270],
-  ["M9", 1716.740, 27.270],
-  ["M9", 1834.740, 39.270],
-  ["M9", 1834.740, 33.270],
-  ["M9", 1834.740, 27.270],
-  ["M9", 1831.740, 39.270],
-  ["M9", 1831.740, 33.270],
-  ["M9", 1831.740, 27.270],
-  ["M9", 1828.740, 39.270],
-  ["M9", 1828.740, 33.270],
-  ["M9", 1828.740, 27.270],
-  ["M9", 1825.740, 39.270],
-  ["M9", 1825.740, 33.270],
-  ["M9", 1825.740, 27.270],
-  ["M9", 1822.740, 39.270],
-  ["M9", 1822.740, 33.270],
-  ["M9", 1822.740, 27.270],
-  ["M9", 1819.740, 39.270],
-  ["M9", 1819.740, 33.270],
-  ["M9", 1819.740, 27.270],
-  ["M9", 1816.740, 39.270],
-  ["M9", 1816.740, 33.270],
-  ["M9", 1816.740, 27.270],
-  ["M9", 1934.740, 39.270],
-  ["M9", 1934.740, 33.270],
-  ["M9", 1934.740, 27.270],
-  ["M9", 1931.740, 39.270],
-  ["M9", 1931.740, 33.270],
-  ["M9", 1931.740, 27.270],
-  ["M9", 1928.740, 39.270],
-  ["M9", 1928.740, 33.270],
-  ["M9", 1928.740, 27.270],
-  ["M9", 1925.740, 39.270],
-  ["M9", 1925.740, 33.270],
-  ["M9", 1925.740, 27.270],
-  ["M9", 1922.740, 39.270],
-  ["M9", 1922.740, 33.270],
-  ["M9", 1922.740, 27.270],
-  ["M9", 1919.740, 39.270],
-  ["M9", 1919.740, 33.270],
-  ["M9", 1919.740, 27.270],
-  ["M9", 1916.740, 39.270],
-  ["M9", 1916.740, 33.270],
-  ["M9", 1916.740, 27.270]
+  ["M9", 34.767, 39.270],
+  ["M9", 34.767, 33.270],
+  ["M9", 34.767, 27.270],
+  ["M9", 31.767, 39.270],
+  ["M9", 31.767, 33.270],
+  ["M9", 31.767, 27.270],
+  ["M9", 28.767, 39.270],
+  ["M9", 28.767, 33.270],
+  ["M9", 28.767, 27.270],
+  ["M9", 25.767, 39.270],
+  ["M9", 25.767, 33.270],
+  ["M9", 25.767, 27.270],
+  ["M9", 22.767, 39.270],
+  ["M9", 22.767, 33.270],
+  ["M9", 22.767, 27.270],
+  ["M9", 19.767, 39.270],
+  ["M9", 19.767, 33.270],
+  ["M9", 19.767, 27.270],
+  ["M9", 16.767, 39.270],
+  ["M9", 16.767, 33.270],
+  ["M9", 16.767, 27.270],
+  ["M9", 134.767, 39.270],
+  ["M9", 134.767, 33.270],
+  ["M9", 134.767, 27.270],
+  ["M9", 131.767, 39.270],
+  ["M9", 131.767, 33.270],
+  ["M9", 131.767, 27.270],
+  ["M9", 128.767, 39.270],
+  ["M9", 128.767, 33.270],
+  ["M9", 128.767, 27.270],
+  ["M9", 125.767, 39.270],
+  ["M9", 125.767, 33.270],
+  ["M9", 125.767, 27.270],
+  ["M9", 122.767, 39.270],
+  ["M9", 122.767, 33.270],
+  ["M9", 122.767, 27.270],
+  ["M9", 119.767, 39.270],
+  ["M9", 119.767, 33.270],
+  ["M9", 119.767, 27.270],
+  ["M9", 116.767, 39.270],
+  ["M9", 116.767, 33.270],
+  ["M9", 116.767, 27.270],
+  ["M9", 234.767, 39.270],
+  ["M9", 234.767, 33.270],
+  ["M9", 234.767, 27.270],
+  ["M9", 231.767, 39.270],
+  ["M9", 231.767, 33.270],
+  ["M9", 231.767, 27.270],
+  ["M9", 228.767, 39.270],
+  ["M9", 228.767, 33.270],
+  ["M9", 228.767, 27.270],
+  ["M9", 225.767, 39.270],
+  ["M9", 225.767, 33.270],
+  ["M9", 225.767, 27.270],
+  ["M9", 222.767, 39.270],
+  ["M9", 222.767, 33.270],
+  ["M9", 222.767, 27.270],
+  ["M9", 219.767, 39.270],
+  ["M9", 219.767, 33.270],
+  ["M9", 219.767, 27.270],
+  ["M9", 216.767, 39.270],
+  ["M9", 216.767, 33.270],
+  ["M9", 216.767, 27.270],
+  ["M9", 334.767, 39.270],
+  ["M9", 334.767, 33.270],
+  ["M9", 334.767, 27.270],
+  ["M9", 331.767, 39.270],
+  ["M9", 331.767, 33.270],
+  ["M9", 331.767, 27.270],
+  ["M9", 328.767, 39.270],
+  ["M9", 328.767, 33.270],
+  ["M9", 328.767, 27.270],
+  ["M9", 325.767, 39.270],
+  ["M9", 325.767, 33.270],
+  ["M9", 325.767, 27.270],
+  ["M9", 322.767, 39.270],
+  ["M9", 322.767, 33.270],
+  ["M9", 322.767, 27.270],
+  ["M9", 319.767, 39.270],
+  ["M9", 319.767, 33.270],
+  ["M9", 319.767, 27.270],
+  ["M9", 316.767, 39.270],
+  ["M9", 316.767, 33.270],
+  ["M9", 316.767, 27.270],
+  ["M9", 434.767, 39.270],
+  ["M9", 434.767, 33.270],
+  ["M9", 434.767, 27.270],
+  ["M9", 431.767, 39.270],
+  ["M9", 431.767, 33.270],
+  ["M9", 431.767, 27.270],
+  ["M9", 428.767, 39.270],
+  ["M9", 428.767, 33.270],
+  ["M9", 428.767, 27.270],
+  ["M9", 425.767, 39.270],
+  ["M9", 425.767, 33.270],
+  ["M9", 425.767, 27.270],
+  ["M9", 422.767, 39.270],
+  ["M9", 422.767, 33.270],
+  ["M9", 422.767, 27.270],
+  ["M9", 419.767, 39.270],
+  ["M9", 419.767, 33.270],
+  ["M9", 419.767, 27.270],
+  ["M9", 416.767, 39.270],
+  ["M9", 416.767, 33.270],
+  ["M9", 416.767, 27.270],
+  ["M9", 534.767, 39.270],
+  ["M9", 534.767, 33.270],
+  ["M9", 534.767, 27.270],
+  ["M9", 531.767, 39.270],
+  ["M9", 531.767, 33.270],
+  ["M9", 531.767, 27.270],
+  ["M9", 528.767, 39.270],
+  ["M9", 528.767, 33.270],
+  ["M9", 528.767, 27.270],
+  ["M9", 525.767, 39.270],
+  ["M9", 525.767, 33.270],
+  ["M9", 525.767, 27.270],
+  ["M9", 522.767, 39.270],
+  ["M9", 522.767, 33.270],
+  ["M9", 522.767, 27.270],
+  ["M9", 519.767, 39.270],
+  ["M9", 519.767, 33.270],
+  ["M9", 519.767, 27.270],
+  ["M9", 516.767, 39.270],
+  ["M9", 516.767, 33.270],
+  ["M9", 516.767, 27.270],
+  ["M9", 634.767, 39.270],
+  ["M9", 634.767, 33.270],
+  ["M9", 634.767, 27.270],
+  ["M9", 631.767, 39.270],
+  ["M9", 631.767, 33.270],
+  ["M9", 631.767, 27.270],
+  ["M9", 628.767, 39.270],
+  ["M9", 628.767, 33.270],
+  ["M9", 628.767, 27.270],
+  ["M9", 625.767, 39.270],
+  ["M9", 625.767, 33.270],
+  ["M9", 625.767, 27.270],
+  ["M9", 622.767, 39.270],
+  ["M9", 622.767, 33.270],
+  ["M9", 622.767, 27.270],
+  ["M9", 619.767, 39.270],
+  ["M9", 619.767, 33.270],
+  ["M9", 619.767, 27.270],
+  ["M9", 616.767, 39.270],
+  ["M9", 616.767, 33.270],
+  ["M9", 616.767, 27.270],
+  ["M9", 734.767, 39.270],
+  ["M9", 734.767, 33.270],
+  ["M9", 734.767, 27.270],
+  ["M9", 731.767, 39.270],
+  ["M9", 731.767, 33.270],
+  ["M9", 731.767, 27.270],
+  ["M9", 728.767, 39.270],
+  ["M9", 728.767, 33.270],
+  ["M9", 728.767, 27.270],
+  ["M9", 725.767, 39.270],
+  ["M9", 725.767, 33.270],
+  ["M9", 725.767, 27.270],
+  ["M9", 722.767, 39.270],
+  ["M9", 722.767, 33.270],
+  ["M9", 722.767, 27.270],
+  ["M9", 719.767, 39.270],
+  ["M9", 719.767, 33.270],
+  ["M9", 719.767, 27.270],
+  ["M9", 716.767, 39.270],
+  ["M9", 716.767, 33.270],
+  ["M9", 716.767, 27.270],
+  ["M9", 834.767, 39.270],
+  ["M9", 834.767, 33.270],
+  ["M9", 834.767, 27.270],
+  ["M9", 831.767, 39.270],
+  ["M9", 831.767, 33.270],
+  ["M9", 831.767, 27.270],
+  ["M9", 828.767, 39.270],
+  ["M9", 828.767, 33.270],
+  ["M9", 828.767, 27.270],
+  ["M9", 825.767, 39.270],
+  ["M9", 825.767, 33.270],
+  ["M9", 825.767, 27.270],
+  ["M9", 822.767, 39.270],
+  ["M9", 822.767, 33.270],
+  ["M9", 822.767, 27.270],
+  ["M9", 819.767, 39.270],
+  ["M9", 819.767, 33.270],
+  ["M9", 819.767, 27.270],
+  ["M9", 816.767, 39.270],
+  ["M9", 816.767, 33.270],
+  ["M9", 816.767, 27.270],
+  ["M9", 934.767, 39.270],
+  ["M9", 934.767, 33.270],
+  ["M9", 934.767, 27.270],
+  ["M9", 931.767, 39.270],
+  ["M9", 931.767, 33.270],
+  ["M9", 931.767, 27.270],
+  ["M9", 928.767, 39.270],
+  ["M9", 928.767, 33.270],
+  ["M9", 928.767, 27.270],
+  ["M9", 925.767, 39.270],
+  ["M9", 925.767, 33.270],
+  ["M9", 925.767, 27.270],
+  ["M9", 922.767, 39.270],
+  ["M9", 922.767, 33.270],
+  ["M9", 922.767, 27.270],
+  ["M9", 919.767, 39.270],
+  ["M9", 919.767, 33.270],
+  ["M9", 919.767, 27.270],
+  ["M9", 916.767, 39.270],
+  ["M9", 916.767, 33.270],
+  ["M9", 916.767, 27.270],
+  ["M9", 1034.767, 39.270],
+  ["M9", 1034.767, 33.270],
+  ["M9", 1034.767, 27.270],
+  ["M9", 1031.767, 39.270],
+  ["M9", 1031.767, 33.270],
+  ["M9", 1031.767, 27.270],
+  ["M9", 1028.767, 39.270],
+  ["M9", 1028.767, 33.270],
+  ["M9", 1028.767, 27.270],
+  ["M9", 1025.767, 39.270],
+  ["M9", 1025.767, 33.270],
+  ["M9", 1025.767, 27.270],
+  ["M9", 1022.767, 39.270],
+  ["M9", 1022.767, 33.270],
+  ["M9", 1022.767, 27.270],
+  ["M9", 1019.767, 39.270],
+  ["M9", 1019.767, 33.270],
+  ["M9", 1019.767, 27.270],
+  ["M9", 1016.767, 39.270],
+  ["M9", 1016.767, 33.270],
+  ["M9", 1016.767, 27.270],
+  ["M9", 1134.767, 39.270],
+  ["M9", 1134.767, 33.270],
+  ["M9", 1134.767, 27.270],
+  ["M9", 1131.767, 39.270],
+  ["M9", 1131.767, 33.270],
+  ["M9", 1131.767, 27.270],
+  ["M9", 1128.767, 39.270],
+  ["M9", 1128.767, 33.270],
+  ["M9", 1128.767, 27.270],
+  ["M9", 1125.767, 39.270],
+  ["M9", 1125.767, 33.270],
+  ["M9", 1125.767, 27.270],
+  ["M9", 1122.767, 39.270],
+  ["M9", 1122.767, 33.270],
+  ["M9", 1122.767, 27.270],
+  ["M9", 1119.767, 39.270],
+  ["M9", 1119.767, 33.270],
+  ["M9", 1119.767, 27.270],
+  ["M9", 1116.767, 39.270],
+  ["M9", 1116.767, 33.270],
+  ["M9", 1116.767, 27.270],
+  ["M9", 1234.767, 39.270],
+  ["M9", 1234.767, 33.270],
+  ["M9", 1234.767, 27.270],
+  ["M9", 1231.767, 39.270],
+  ["M9", 1231.767, 33.270],
+  ["M9", 1231.767, 27.270],
+  ["M9", 1228.767, 39.270],
+  ["M9", 1228.767, 33.270],
+  ["M9", 1228.767, 27.270],
+  ["M9", 1225.767, 39.270],
+  ["M9", 1225.767, 33.270],
+  ["M9", 1225.767, 27.270],
+  ["M9", 1222.767, 39.270],
+  ["M9", 1222.767, 33.270],
+  ["M9", 1222.767, 27.270],
+  ["M9", 1219.767, 39.270],
+  ["M9", 1219.767, 33.270],
+  ["M9", 1219.767, 27.270],
+  ["M9", 1216.767, 39.270],
+  ["M9", 1216.767, 33.270],
+  ["M9", 1216.767, 27.270],
+  ["M9", 1334.767, 39.270],
+  ["M9", 1334.767, 33.270],
+  ["M9", 1334.767, 27.270],
+  ["M9", 1331.767, 39.270],
+  ["M9", 1331.767, 33.270],
+  ["M9", 1331.767, 27.270],
+  ["M9", 1328.767, 39.270],
+  ["M9", 1328.767, 33.270],
+  ["M9", 1328.767, 27.270],
+  ["M9", 1325.767, 39.270],
+  ["M9", 1325.767, 33.270],
+  ["M9", 1325.767, 27.270],
+  ["M9", 1322.767, 39.270],
+  ["M9", 1322.767, 33.270],
+  ["M9", 1322.767, 27.270],
+  ["M9", 1319.767, 39.270],
+  ["M9", 1319.767, 33.270],
+  ["M9", 1319.767, 27.270],
+  ["M9", 1316.767, 39.270],
+  ["M9", 1316.767, 33.270],
+  ["M9", 1316.767, 27.270],
+  ["M9", 1434.767, 39.270],
+  ["M9", 1434.767, 33.270],
+  ["M9", 1434.767, 27.270],
+  ["M9", 1431.767, 39.270],
+  ["M9", 1431.767, 33.270],
+  ["M9", 1431.767, 27.270],
+  ["M9", 1428.767, 39.270],
+  ["M9", 1428.767, 33.270],
+  ["M9", 1428.767, 27.270],
+  ["M9", 1425.767, 39.270],
+  ["M9", 1425.767, 33.270],
+  ["M9", 1425.767, 27.270],
+  ["M9", 1422.767, 39.270],
+  ["M9", 1422.767, 33.270],
+  ["M9", 1422.767, 27.270],
+  ["M9", 1419.767, 39.270],
+  ["M9", 1419.767, 33.270],
+  ["M9", 1419.767, 27.270],
+  ["M9", 1416.767, 39.270],
+  ["M9", 1416.767, 33.270],
+  ["M9", 1416.767, 27.270],
+  ["M9", 1534.767, 39.270],
+  ["M9", 1534.767, 33.270],
+  ["M9", 1534.767, 27.270],
+  ["M9", 1531.767, 39.270],
+  ["M9", 1531.767, 33.270],
+  ["M9", 1531.767, 27.270],
+  ["M9", 1528.767, 39.270],
+  ["M9", 1528.767, 33.270],
+  ["M9", 1528.767, 27.270],
+  ["M9", 1525.767, 39.270],
+  ["M9", 1525.767, 33.270],
+  ["M9", 1525.767, 27.270],
+  ["M9", 1522.767, 39.270],
+  ["M9", 1522.767, 33.270],
+  ["M9", 1522.767, 27.270],
+  ["M9", 1519.767, 39.270],
+  ["M9", 1519.767, 33.270],
+  ["M9", 1519.767, 27.270],
+  ["M9", 1516.767, 39.270],
+  ["M9", 1516.767, 33.270],
+  ["M9", 1516.767, 27.270],
+  ["M9", 1634.767, 39.270],
+  ["M9", 1634.767, 33.270],
+  ["M9", 1634.767, 27.270],
+  ["M9", 1631.767, 39.270],
+  ["M9", 1631.767, 33.270],
+  ["M9", 1631.767, 27.270],
+  ["M9", 1628.767, 39.270],
+  ["M9", 1628.767, 33.270],
+  ["M9", 1628.767, 27.270],
+  ["M9", 1625.767, 39.270],
+  ["M9", 1625.767, 33.270],
+  ["M9", 1625.767, 27.270],
+  ["M9", 1622.767, 39.270],
+  ["M9", 1622.767, 33.270],
+  ["M9", 1622.767, 27.270],
+  ["M9", 1619.767, 39.270],
+  ["M9", 1619.767, 33.270],
+  ["M9", 1619.767, 27.270],
+  ["M9", 1616.767, 39.270],
+  ["M9", 1616.767, 33.270],
+  ["M9", 1616.767, 27.270],
+  ["M9", 1734.767, 39.270],
+  ["M9", 1734.767, 33.270],
+  ["M9", 1734.767, 27.270],
+  ["M9", 1731.767, 39.270],
+  ["M9", 1731.767, 33.270],
+  ["M9", 1731.767, 27.270],
+  ["M9", 1728.767, 39.270],
+  ["M9", 1728.767, 33.270],
+  ["M9", 1728.767, 27.270],
+  ["M9", 1725.767, 39.270],
+  ["M9", 1725.767, 33.270],
+  ["M9", 1725.767, 27.270],
+  ["M9", 1722.767, 39.270],
+  ["M9", 1722.767, 33.270],
+  ["M9", 1722.767, 27.270],
+  ["M9", 1719.767, 39.270],
+  ["M9", 1719.767, 33.270],
+  ["M9", 1719.767, 27.270],
+  ["M9", 1716.767, 39.270],
+  ["M9", 1716.767, 33.270],
+  ["M9", 1716.767, 27.270],
+  ["M9", 1834.767, 39.270],
+  ["M9", 1834.767, 33.270],
+  ["M9", 1834.767, 27.270],
+  ["M9", 1831.767, 39.270],
+  ["M9", 1831.767, 33.270],
+  ["M9", 1831.767, 27.270],
+  ["M9", 1828.767, 39.270],
+  ["M9", 1828.767, 33.270],
+  ["M9", 1828.767, 27.270],
+  ["M9", 1825.767, 39.270],
+  ["M9", 1825.767, 33.270],
+  ["M9", 1825.767, 27.270],
+  ["M9", 1822.767, 39.270],
+  ["M9", 1822.767, 33.270],
+  ["M9", 1822.767, 27.270],
+  ["M9", 1819.767, 39.270],
+  ["M9", 1819.767, 33.270],
+  ["M9", 1819.767, 27.270],
+  ["M9", 1816.767, 39.270],
+  ["M9", 1816.767, 33.270],
+  ["M9", 1816.767, 27.270],
+  ["M9", 1934.767, 39.270],
+  ["M9", 1934.767, 33.270],
+  ["M9", 1934.767, 27.270],
+  ["M9", 1931.767, 39.270],
+  ["M9", 1931.767, 33.270],
+  ["M9", 1931.767, 27.270],
+  ["M9", 1928.767, 39.270],
+  ["M9", 1928.767, 33.270],
+  ["M9", 1928.767, 27.270],
+  ["M9", 1925.767, 39.270],
+  ["M9", 1925.767, 33.270],
+  ["M9", 1925.767, 27.270],
+  ["M9", 1922.767, 39.270],
+  ["M9", 1922.767, 33.270],
+  ["M9", 1922.767, 27.270],
+  ["M9", 1919.767, 39.270],
+  ["M9", 1919.767, 33.270],
+  ["M9", 1919.767, 27.270],
+  ["M9", 1916.767, 39.270],
+  ["M9", 1916.767, 33.270],
+  ["M9", 1916.767, 27.270]
 ]
 VSS = [
-  ["M9", 84.740, 42.270],
-  ["M9", 84.740, 36.270],
-  ["M9", 84.740, 30.270],
-  ["M9", 81.740, 42.270],
-  ["M9", 81.740, 36.270],
-  ["M9", 81.740, 30.270],
-  ["M9", 78.740, 42.270],
-  ["M9", 78.740, 36.270],
-  ["M9", 78.740, 30.270],
-  ["M9", 75.740, 42.270],
-  ["M9", 75.740, 36.270],
-  ["M9", 75.740, 30.270],
-  ["M9", 72.740, 42.270],
-  ["M9", 72.740, 36.270],
-  ["M9", 72.740, 30.270],
-  ["M9", 69.740, 42.270],
-  ["M9", 69.740, 36.270],
-  ["M9", 69.740, 30.270],
-  ["M9", 66.740, 42.270],
-  ["M9", 66.740, 36.270],
-  ["M9", 66.740, 30.270],
-  ["M9", 184.740, 42.270],
-  ["M9", 184.740, 36.270],
-  ["M9", 184.740, 30.270],
-  ["M9", 181.740, 42.270],
-  ["M9", 181.740, 36.270],
-  ["M9", 181.740, 30.270],
-  ["M9", 178.740, 42.270],
-  ["M9", 178.740, 36.270],
-  ["M9", 178.740, 30.270],
-  ["M9", 175.740, 42.270],
-  ["M9", 175.740, 36.270],
-  ["M9", 175.740, 30.270],
-  ["M9", 172.740, 42.270],
-  ["M9", 172.740, 36.270],
-  ["M9", 172.740, 30.270],
-  ["M9", 169.740, 42.270],
-  ["M9", 169.740, 36.270],
-  ["M9", 169.740, 30.270],
-  ["M9", 166.740, 42.270],
-  ["M9", 166.740, 36.270],
-  ["M9", 166.740, 30.270],
-  ["M9", 284.740, 42.270],
-  ["M9", 284.740, 36.270],
-  ["M9", 284.740, 30.270],
-  ["M9", 281.740, 42.270],
-  ["M9", 281.740, 36.270],
-  ["M9", 281.740, 30.270],
-  ["M9", 278.740, 42.270],
-  ["M9", 278.740, 36.270],
-  ["M9", 278.740, 30.270],
-  ["M9", 275.740, 42.270],
-  ["M9", 275.740, 36.270],
-  ["M9", 275.740, 30.270],
-  ["M9", 272.740, 42.270],
-  ["M9", 272.740, 36.270],
-  ["M9", 272.740, 30.270],
-  ["M9", 269.740, 42.270],
-  ["M9", 269.740, 36.270],
-  ["M9", 269.740, 30.270],
-  ["M9", 266.740, 42.270],
-  ["M9", 266.740, 36.270],
-  ["M9", 266.740, 30.270],
-  ["M9", 384.740, 42.270],
-  ["M9", 384.740, 36.270],
-  ["M9", 384.740, 30.270],
-  ["M9", 381.740, 42.270],
-  ["M9", 381.740, 36.270],
-  ["M9", 381.740, 30.270],
-  ["M9", 378.740, 42.270],
-  ["M9", 378.740, 36.270],
-  ["M9", 378.740, 30.270],
-  ["M9", 375.740, 42.270],
-  ["M9", 375.740, 36.270],
-  ["M9", 375.740, 30.270],
-  ["M9", 372.740, 42.270],
-  ["M9", 372.740, 36.270],
-  ["M9", 372.740, 30.270],
-  ["M9", 369.740, 42.270],
-  ["M9", 369.740, 36.270],
-  ["M9", 369.740, 30.270],
-  ["M9", 366.740, 42.270],
-  ["M9", 366.740, 36.270],
-  ["M9", 366.740, 30.270],
-  ["M9", 484.740, 42.270],
-  ["M9", 484.740, 36.270],
-  ["M9", 484.740, 30.270],
-  ["M9", 481.740, 42.270],
-  ["M9", 481.740, 36.270],
-  ["M9", 481.740, 30.270],
-  ["M9", 478.740, 42.270],
-  ["M9", 478.740, 36.270],
-  ["M9", 478.740, 30.270],
-  ["M9", 475.740, 42.270],
-  ["M9", 475.740, 36.270],
-  ["M9", 475.740, 30.270],
-  ["M9", 472.740, 42.270],
-  ["M9", 472.740, 36.270],
-  ["M9", 472.740, 30.270],
-  ["M9", 469.740, 42.270],
-  ["M9", 469.740, 36.270],
-  ["M9", 469.740, 30.270],
-  ["M9", 466.740, 42.270],
-  ["M9", 466.740, 36.270],
-  ["M9", 466.740, 30.270],
-  ["M9", 584.740, 42.270],
-  ["M9", 584.740, 36.270],
-  ["M9", 584.740, 30.270],
-  ["M9", 581.740, 42.270],
-  ["M9", 581.740, 36.270],
-  ["M9", 581.740, 30.270],
-  ["M9", 578.740, 42.270],
-  ["M9", 578.740, 36.270],
-  ["M9", 578.740, 30.270],
-  ["M9", 575.740, 42.270],
-  ["M9", 575.740, 36.270],
-  ["M9", 575.740, 30.270],
-  ["M9", 572.740, 42.270],
-  ["M9", 572.740, 36.270],
-  ["M9", 572.740, 30.270],
-  ["M9", 569.740, 42.270],
-  ["M9", 569.740, 36.270],
-  ["M9", 569.740, 30.270],
-  ["M9", 566.740, 42.270],
-  ["M9", 566.740, 36.270],
-  ["M9", 566.740, 30.270],
-  ["M9", 684.740, 42.270],
-  ["M9", 684.740, 36.270],
-  ["M9", 684.740, 30.270],
-  ["M9", 681.740, 42.270],
-  ["M9", 681.740, 36.270],
-  ["M9", 681.740, 30.270],
-  ["M9", 678.740, 42.270],
-  ["M9", 678.740, 36.270],
-  ["M9", 678.740, 30.270],
-  ["M9", 675.740, 42.270],
-  ["M9", 675.740, 36.270],
-  ["M9", 675.740, 30.270],
-  ["M9", 672.740, 42.270],
-  ["M9", 672.740, 36.270],
-  ["M9", 672.740, 30.270],
-  ["M9", 669.740, 42.270],
-  ["M9", 669.740, 36.270],
-  ["M9", 669.740, 30.270],
-  ["M9", 666.740, 42.270],
-  ["M9", 666.740, 36.270],
-  ["M9", 666.740, 30.270],
-  ["M9", 784.740, 42.270],
-  ["M9", 784.740, 36.270],
-  ["M9", 784.740, 30.270],
-  ["M9", 781.740, 42.270],
-  ["M9", 781.740, 36.270],
-  ["M9", 781.740, 30.270],
-  ["M9", 778.740, 42.270],
-  ["M9", 778.740, 36.270],
-  ["M9", 778.740, 30.270],
-  ["M9", 775.740, 42.270],
-  ["M9", 775.740, 36.270],
-  ["M9", 775.740, 30.270],
-  ["M9", 772.740, 42.270],
-  ["M9", 772.740, 36.270],
-  ["M9", 772.740, 30.270],
-  ["M9", 769.740, 42.270],
-  ["M9", 769.740, 36.270],
-  ["M9", 769.740, 30.270],
-  ["M9", 766.740, 42.270],
-  ["M9", 766.740, 36.270],
-  ["M9", 766.740, 30.270],
-  ["M9", 884.740, 42.270],
-  ["M9", 884.740, 36.270],
-  ["M9", 884.740, 30.270],
-  ["M9", 881.740, 42.270],
-  ["M9", 881.740, 36.270],
-  ["M9", 881.740, 30.270],
-  ["M9", 878.740, 42.270],
-  ["M9", 878.740, 36.270],
-  ["M9", 878.740, 30.270],
-  ["M9", 875.740, 42.270],
-  ["M9", 875.740, 36.270],
-  ["M9", 875.740, 30.270],
-  ["M9", 872.740, 42.270],
-  ["M9", 872.740, 36.270],
-  ["M9", 872.740, 30.270],
-  ["M9", 869.740, 42.270],
-  ["M9", 869.740, 36.270],
-  ["M9", 869.740, 30.270],
-  ["M9", 866.740, 42.270],
-  ["M9", 866.740, 36.270],
-  ["M9", 866.740, 30.270],
-  ["M9", 984.740, 42.270],
-  ["M9", 984.740, 36.270],
-  ["M9", 984.740, 30.270],
-  ["M9", 981.740, 42.270],
-  ["M9", 981.740, 36.270],
-  ["M9", 981.740, 30.270],
-  ["M9", 978.740, 42.270],
-  ["M9", 978.740, 36.270],
-  ["M9", 978.740, 30.270],
-  ["M9", 975.740, 42.270],
-  ["M9", 975.740, 36.270],
-  ["M9", 975.740, 30.270],
-  ["M9", 972.740, 42.270],
-  ["M9", 972.740, 36.270],
-  ["M9", 972.740, 30.270],
-  ["M9", 969.740, 42.270],
-  ["M9", 969.740, 36.270],
-  ["M9", 969.740, 30.270],
-  ["M9", 966.740, 42.270],
-  ["M9", 966.740, 36.270],
-  ["M9", 966.740, 30.270],
-  ["M9", 1084.740, 42.270],
-  ["M9", 1084.740, 36.270],
-  ["M9", 1084.740, 30.270],
-  ["M9", 1081.740, 42.270],
-  ["M9", 1081.740, 36.270],
-  ["M9", 1081.740, 30.270],
-  ["M9", 1078.740, 42.270],
-  ["M9", 1078.740, 36.270],
-  ["M9", 1078.740, 30.270],
-  ["M9", 1075.740, 42.270],
-  ["M9", 1075.740, 36.270],
-  ["M9", 1075.740, 30.270],
-  ["M9", 1072.740, 42.270],
-  ["M9", 1072.740, 36.270],
-  ["M9", 1072.740, 30.270],
-  ["M9", 1069.740, 42.270],
-  ["M9", 1069.740, 36.270],
-  ["M9", 1069.740, 30.270],
-  ["M9", 1066.740, 42.270],
-  ["M9", 1066.740, 36.270],
-  ["M9", 1066.740, 30.270],
-  ["M9", 1184.740, 42.270],
-  ["M9", 1184.740, 36.270],
-  ["M9", 1184.740, 30.270],
-  ["M9", 1181.740, 42.270],
-  ["M9", 1181.740, 36.270],
-  ["M9", 1181.740, 30.270],
-  ["M9", 1178.740, 42.270],
-  ["M9", 1178.740, 36.270],
-  ["M9", 1178.740, 30.270],
-  ["M9", 1175.740, 42.270],
-  ["M9", 1175.740, 36.270],
-  ["M9", 1175.740, 30.270],
-  ["M9", 1172.740, 42.270],
-  ["M9", 1172.740, 36.270],
-  ["M9", 1172.740, 30.270],
-  ["M9", 1169.740, 42.270],
-  ["M9", 1169.740, 36.270],
-  ["M9", 1169.740, 30.270],
-  ["M9", 1166.740, 42.270],
-  ["M9", 1166.740, 36.270],
-  ["M9", 1166.740, 30.270],
-  ["M9", 1284.740, 42.270],
-  ["M9", 1284.740, 36.270],
-  ["M9", 1284.740, 30.270],
-  ["M9", 1281.740, 42.270],
-  ["M9", 1281.740, 36.270],
-  ["M9", 1281.740, 30.270],
-  ["M9", 1278.740, 42.270],
-  ["M9", 1278.740, 36.270],
-  ["M9", 1278.740, 30.270],
-  ["M9", 1275.740, 42.270],
-  ["M9", 1275.740, 36.270],
-  ["M9", 1275.740, 30.270],
-  ["M9", 1272.740, 42.270],
-  ["M9", 1272.740, 36.270],
-  ["M9", 1272.740, 30.270],
-  ["M9", 1269.740, 42.270],
-  ["M9", 1269.740, 36.270],
-  ["M9", 1269.740, 30.270],
-  ["M9", 1266.740, 42.270],
-  ["M9", 1266.740, 36.270],
-  ["M9", 1266.740, 30.270],
-  ["M9", 1384.740, 42.270],
-  ["M9", 1384.740, 36.270],
-  ["M9", 1384.740, 30.270],
-  ["M9", 1381.740, 42.270],
-  ["M9", 1381.740, 36.270],
-  ["M9", 1381.740, 30.270],
-  ["M9", 1378.740, 42.270],
-  ["M9", 1378.740, 36.270],
-  ["M9", 1378.740, 30.270],
-  ["M9", 1375.740, 42.270],
-  ["M9", 1375.740, 36.270],
-  ["M9", 1375.740, 30.270],
-  ["M9", 1372.740, 42.270],
-  ["M9", 1372.740, 36.270],
-  ["M9", 1372.740, 30.270],
-  ["M9", 1369.740, 42.270],
-  ["M9", 1369.740, 36.270],
-  ["M9", 1369.740, 30.270],
-  ["M9", 1366.740, 42.270],
-  ["M9", 1366.740, 36.270],
-  ["M9", 1366.740, 30.270],
-  ["M9", 1484.740, 42.270],
-  ["M9", 1484.740, 36.270],
-  ["M9", 1484.740, 30.270],
-  ["M9", 1481.740, 42.270],
-  ["M9", 1481.740, 36.270],
-  ["M9", 1481.740, 30.270],
-  ["M9", 1478.740, 42.270],
-  ["M9", 1478.740, 36.270],
-  ["M9", 1478.740, 30.270],
-  ["M9", 1475.740, 42.270],
-  ["M9", 1475.740, 36.270],
-  ["M9", 1475.740, 30.270],
-  ["M9", 1472.740, 42.270],
-  ["M9", 1472.740, 36.270],
-  ["M9", 1472.740, 30.270],
-  ["M9", 1469.740, 42.270],
-  ["M9", 1469.740, 36.270],
-  ["M9", 1469.740, 30.270],
-  ["M9", 1466.740, 42.270],
-  ["M9", 1466.740, 36.270],
-  ["M9", 1466.740, 30.270],
-  ["M9", 1584.740, 42.270],
-  ["M9", 1584.740, 36.270],
-  ["M9", 1584.740, 30.270],
-  ["M9", 1581.740, 42.270],
-  ["M9", 1581.740, 36.270],
-  ["M9", 1581.740, 30.270],
-  ["M9", 1578.740, 42.270],
-  ["M9", 1578.740, 36.270],
-  ["M9", 1578.740, 30.270],
-  ["M9", 1575.740, 42.270],
-  ["M9", 1575.740, 36.270],
-  ["M9", 1575.740, 30.270],
-  ["M9", 1572.740, 42.270],
-  ["M9", 1572.740, 36.270],
-  ["M9", 1572.740, 30.270],
-  ["M9", 1569.740, 42.270],
-  ["M9", 1569.740, 36.270],
-  ["M9", 1569.740, 30.270],
-  ["M9", 1566.740, 42.270],
-  ["M9", 1566.740, 36.270],
-  ["M9", 1566.740, 30.270],
-  ["M9", 1684.740, 42.270],
-  ["M9", 1684.740, 36.270],
-  ["M9", 1684.740, 30.270],
-  ["M9", 1681.740, 42.270],
-  ["M9", 1681.740, 36.270],
-  ["M9", 1681.740, 30.270],
-  ["M9", 1678.740, 42.270],
-  ["M9", 1678.740, 36.270],
-  ["M9", 1678.740, 30.270],
-  ["M9", 1675.740, 42.270],
-  ["M9", 1675.740, 36.270],
-  ["M9", 1675.740, 30.270],
-  ["M9", 1672.740, 42.270],
-  ["M9", 1672.740, 36.270],
-  ["M9", 1672.740, 30.270],
-  ["M9", 1669.740, 42.270],
-  ["M9", 1669.740, 36.270],
-  ["M9", 1669.740, 30.270],
-  ["M9", 1666.740, 42.270],
-  ["M9", 1666.740, 36.270],
-  ["M9", 1666.740, 30.270],
-  ["M9", 1784.740, 42.270],
-  ["M9", 1784.740, 36.270],
-  ["M9", 1784.740, 30.270],
-  ["M9", 1781.740, 42.270],
-  ["M9", 1781.740, 36.270],
-  ["M9", 1781.740, 30.270],
-  ["M9", 1778.740, 42.270],
-  ["M9", 1778.740, 36.270],
-  ["M9", 1778.740, 30.270],
-  ["M9", 1775.740, 42.270],
-  ["M9", 1775.740, 36.270],
-  ["M9", 1775.740, 30.270],
-  ["M9", 1772.740, 42.270],
-  ["M9", 1772.740, 36.270],
-  ["M9", 1772.740, 30.270],
-  ["M9", 1769.740, 42.270],
-  ["M9", 1769.740, 36.270],
-  ["M9", 1769.740, 30.270],
-  ["M9", 1766.740, 42.270],
-  ["M9", 1766.740, 36.270],
-  ["M9", 1766.740, 30.270],
-  ["M9", 1884.740, 42.270],
-  ["M9", 1884.740, 36.270],
-  ["M9", 1884.740, 30.270],
-  ["M9", 1881.740, 42.270],
-  ["M9", 1881.740, 36.270],
-  ["M9", 1881.740, 30.270],
-  ["M9", 1878.740, 42.270],
-  ["M9", 1878.740, 36.270],
-  ["M9", 1878.740, 30.270],
-  ["M9", 1875.740, 42.270],
-  ["M9", 1875.740, 36.270],
-  ["M9", 1875.740, 30.270],
-  ["M9", 1872.740, 42.270],
-  ["M9", 1872.740, 36.270],
-  ["M9", 1872.740, 30.270],
-  ["M9", 1869.740, 42.270],
-  ["M9", 1869.740, 36.270],
-  ["M9", 1869.740, 30.270],
-  ["M9", 1866.740, 42.270],
-  ["M9", 1866.740, 36.270],
-  ["M9", 1866.740, 30.270]
+  ["M9", 84.767, 42.270],
+  ["M9", 84.767, 36.270],
+  ["M9", 84.767, 30.270],
+  ["M9", 81.767, 42.270],
+  ["M9", 81.767, 36.270],
+  ["M9", 81.767, 30.270],
+  ["M9", 78.767, 42.270],
+  ["M9", 78.767, 36.270],
+  ["M9", 78.767, 30.270],
+  ["M9", 75.767, 42.270],
+  ["M9", 75.767, 36.270],
+  ["M9", 75.767, 30.270],
+  ["M9", 72.767, 42.270],
+  ["M9", 72.767, 36.270],
+  ["M9", 72.767, 30.270],
+  ["M9", 69.767, 42.270],
+  ["M9", 69.767, 36.270],
+  ["M9", 69.767, 30.270],
+  ["M9", 66.767, 42.270],
+  ["M9", 66.767, 36.270],
+  ["M9", 66.767, 30.270],
+  ["M9", 184.767, 42.270],
+  ["M9", 184.767, 36.270],
+  ["M9", 184.767, 30.270],
+  ["M9", 181.767, 42.270],
+  ["M9", 181.767, 36.270],
+  ["M9", 181.767, 30.270],
+  ["M9", 178.767, 42.270],
+  ["M9", 178.767, 36.270],
+  ["M9", 178.767, 30.270],
+  ["M9", 175.767, 42.270],
+  ["M9", 175.767, 36.270],
+  ["M9", 175.767, 30.270],
+  ["M9", 172.767, 42.270],
+  ["M9", 172.767, 36.270],
+  ["M9", 172.767, 30.270],
+  ["M9", 169.767, 42.270],
+  ["M9", 169.767, 36.270],
+  ["M9", 169.767, 30.270],
+  ["M9", 166.767, 42.270],
+  ["M9", 166.767, 36.270],
+  ["M9", 166.767, 30.270],
+  ["M9", 284.767, 42.270],
+  ["M9", 284.767, 36.270],
+  ["M9", 284.767, 30.270],
+  ["M9", 281.767, 42.270],
+  ["M9", 281.767, 36.270],
+  ["M9", 281.767, 30.270],
+  ["M9", 278.767, 42.270],
+  ["M9", 278.767, 36.270],
+  ["M9", 278.767, 30.270],
+  ["M9", 275.767, 42.270],
+  ["M9", 275.767, 36.270],
+  ["M9", 275.767, 30.270],
+  ["M9", 272.767, 42.270],
+  ["M9", 272.767, 36.270],
+  ["M9", 272.767, 30.270],
+  ["M9", 269.767, 42.270],
+  ["M9", 269.767, 36.270],
+  ["M9", 269.767, 30.270],
+  ["M9", 266.767, 42.270],
+  ["M9", 266.767, 36.270],
+  ["M9", 266.767, 30.270],
+  ["M9", 384.767, 42.270],
+  ["M9", 384.767, 36.270],
+  ["M9", 384.767, 30.270],
+  ["M9", 381.767, 42.270],
+  ["M9", 381.767, 36.270],
+  ["M9", 381.767, 30.270],
+  ["M9", 378.767, 42.270],
+  ["M9", 378.767, 36.270],
+  ["M9", 378.767, 30.270],
+  ["M9", 375.767, 42.270],
+  ["M9", 375.767, 36.270],
+  ["M9", 375.767, 30.270],
+  ["M9", 372.767, 42.270],
+  ["M9", 372.767, 36.270],
+  ["M9", 372.767, 30.270],
+  ["M9", 369.767, 42.270],
+  ["M9", 369.767, 36.270],
+  ["M9", 369.767, 30.270],
+  ["M9", 366.767, 42.270],
+  ["M9", 366.767, 36.270],
+  ["M9", 366.767, 30.270],
+  ["M9", 484.767, 42.270],
+  ["M9", 484.767, 36.270],
+  ["M9", 484.767, 30.270],
+  ["M9", 481.767, 42.270],
+  ["M9", 481.767, 36.270],
+  ["M9", 481.767, 30.270],
+  ["M9", 478.767, 42.270],
+  ["M9", 478.767, 36.270],
+  ["M9", 478.767, 30.270],
+  ["M9", 475.767, 42.270],
+  ["M9", 475.767, 36.270],
+  ["M9", 475.767, 30.270],
+  ["M9", 472.767, 42.270],
+  ["M9", 472.767, 36.270],
+  ["M9", 472.767, 30.270],
+  ["M9", 469.767, 42.270],
+  ["M9", 469.767, 36.270],
+  ["M9", 469.767, 30.270],
+  ["M9", 466.767, 42.270],
+  ["M9", 466.767, 36.270],
+  ["M9", 466.767, 30.270],
+  ["M9", 584.767, 42.270],
+  ["M9", 584.767, 36.270],
+  ["M9", 584.767, 30.270],
+  ["M9", 581.767, 42.270],
+  ["M9", 581.767, 36.270],
+  ["M9", 581.767, 30.270],
+  ["M9", 578.767, 42.270],
+  ["M9", 578.767, 36.270],
+  ["M9", 578.767, 30.270],
+  ["M9", 575.767, 42.270],
+  ["M9", 575.767, 36.270],
+  ["M9", 575.767, 30.270],
+  ["M9", 572.767, 42.270],
+  ["M9", 572.767, 36.270],
+  ["M9", 572.767, 30.270],
+  ["M9", 569.767, 42.270],
+  ["M9", 569.767, 36.270],
+  ["M9", 569.767, 30.270],
+  ["M9", 566.767, 42.270],
+  ["M9", 566.767, 36.270],
+  ["M9", 566.767, 30.270],
+  ["M9", 684.767, 42.270],
+  ["M9", 684.767, 36.270],
+  ["M9", 684.767, 30.270],
+  ["M9", 681.767, 42.270],
+  ["M9", 681.767, 36.270],
+  ["M9", 681.767, 30.270],
+  ["M9", 678.767, 42.270],
+  ["M9", 678.767, 36.270],
+  ["M9", 678.767, 30.270],
+  ["M9", 675.767, 42.270],
+  ["M9", 675.767, 36.270],
+  ["M9", 675.767, 30.270],
+  ["M9", 672.767, 42.270],
+  ["M9", 672.767, 36.270],
+  ["M9", 672.767, 30.270],
+  ["M9", 669.767, 42.270],
+  ["M9", 669.767, 36.270],
+  ["M9", 669.767, 30.270],
+  ["M9", 666.767, 42.270],
+  ["M9", 666.767, 36.270],
+  ["M9", 666.767, 30.270],
+  ["M9", 784.767, 42.270],
+  ["M9", 784.767, 36.270],
+  ["M9", 784.767, 30.270],
+  ["M9", 781.767, 42.270],
+  ["M9", 781.767, 36.270],
+  ["M9", 781.767, 30.270],
+  ["M9", 778.767, 42.270],
+  ["M9", 778.767, 36.270],
+  ["M9", 778.767, 30.270],
+  ["M9", 775.767, 42.270],
+  ["M9", 775.767, 36.270],
+  ["M9", 775.767, 30.270],
+  ["M9", 772.767, 42.270],
+  ["M9", 772.767, 36.270],
+  ["M9", 772.767, 30.270],
+  ["M9", 769.767, 42.270],
+  ["M9", 769.767, 36.270],
+  ["M9", 769.767, 30.270],
+  ["M9", 766.767, 42.270],
+  ["M9", 766.767, 36.270],
+  ["M9", 766.767, 30.270],
+  ["M9", 884.767, 42.270],
+  ["M9", 884.767, 36.270],
+  ["M9", 884.767, 30.270],
+  ["M9", 881.767, 42.270],
+  ["M9", 881.767, 36.270],
+  ["M9", 881.767, 30.270],
+  ["M9", 878.767, 42.270],
+  ["M9", 878.767, 36.270],
+  ["M9", 878.767, 30.270],
+  ["M9", 875.767, 42.270],
+  ["M9", 875.767, 36.270],
+  ["M9", 875.767, 30.270],
+  ["M9", 872.767, 42.270],
+  ["M9", 872.767, 36.270],
+  ["M9", 872.767, 30.270],
+  ["M9", 869.767, 42.270],
+  ["M9", 869.767, 36.270],
+  ["M9", 869.767, 30.270],
+  ["M9", 866.767, 42.270],
+  ["M9", 866.767, 36.270],
+  ["M9", 866.767, 30.270],
+  ["M9", 984.767, 42.270],
+  ["M9", 984.767, 36.270],
+  ["M9", 984.767, 30.270],
+  ["M9", 981.767, 42.270],
+  ["M9", 981.767, 36.270],
+  ["M9", 981.767, 30.270],
+  ["M9", 978.767, 42.270],
+  ["M9", 978.767, 36.270],
+  ["M9", 978.767, 30.270],
+  ["M9", 975.767, 42.270],
+  ["M9", 975.767, 36.270],
+  ["M9", 975.767, 30.270],
+  ["M9", 972.767, 42.270],
+  ["M9", 972.767, 36.270],
+  ["M9", 972.767, 30.270],
+  ["M9", 969.767, 42.270],
+  ["M9", 969.767, 36.270],
+  ["M9", 969.767, 30.270],
+  ["M9", 966.767, 42.270],
+  ["M9", 966.767, 36.270],
+  ["M9", 966.767, 30.270],
+  ["M9", 1084.767, 42.270],
+  ["M9", 1084.767, 36.270],
+  ["M9", 1084.767, 30.270],
+  ["M9", 1081.767, 42.270],
+  ["M9", 1081.767, 36.270],
+  ["M9", 1081.767, 30.270],
+  ["M9", 1078.767, 42.270],
+  ["M9", 1078.767, 36.270],
+  ["M9", 1078.767, 30.270],
+  ["M9", 1075.767, 42.270],
+  ["M9", 1075.767, 36.270],
+  ["M9", 1075.767, 30.270],
+  ["M9", 1072.767, 42.270],
+  ["M9", 1072.767, 36.270],
+  ["M9", 1072.767, 30.270],
+  ["M9", 1069.767, 42.270],
+  ["M9", 1069.767, 36.270],
+  ["M9", 1069.767, 30.270],
+  ["M9", 1066.767, 42.270],
+  ["M9", 1066.767, 36.270],
+  ["M9", 1066.767, 30.270],
+  ["M9", 1184.767, 42.270],
+  ["M9", 1184.767, 36.270],
+  ["M9", 1184.767, 30.270],
+  ["M9", 1181.767, 42.270],
+  ["M9", 1181.767, 36.270],
+  ["M9", 1181.767, 30.270],
+  ["M9", 1178.767, 42.270],
+  ["M9", 1178.767, 36.270],
+  ["M9", 1178.767, 30.270],
+  ["M9", 1175.767, 42.270],
+  ["M9", 1175.767, 36.270],
+  ["M9", 1175.767, 30.270],
+  ["M9", 1172.767, 42.270],
+  ["M9", 1172.767, 36.270],
+  ["M9", 1172.767, 30.270],
+  ["M9", 1169.767, 42.270],
+  ["M9", 1169.767, 36.270],
+  ["M9", 1169.767, 30.270],
+  ["M9", 1166.767, 42.270],
+  ["M9", 1166.767, 36.270],
+  ["M9", 1166.767, 30.270],
+  ["M9", 1284.767, 42.270],
+  ["M9", 1284.767, 36.270],
+  ["M9", 1284.767, 30.270],
+  ["M9", 1281.767, 42.270],
+  ["M9", 1281.767, 36.270],
+  ["M9", 1281.767, 30.270],
+  ["M9", 1278.767, 42.270],
+  ["M9", 1278.767, 36.270],
+  ["M9", 1278.767, 30.270],
+  ["M9", 1275.767, 42.270],
+  ["M9", 1275.767, 36.270],
+  ["M9", 1275.767, 30.270],
+  ["M9", 1272.767, 42.270],
+  ["M9", 1272.767, 36.270],
+  ["M9", 1272.767, 30.270],
+  ["M9", 1269.767, 42.270],
+  ["M9", 1269.767, 36.270],
+  ["M9", 1269.767, 30.270],
+  ["M9", 1266.767, 42.270],
+  ["M9", 1266.767, 36.270],
+  ["M9", 1266.767, 30.270],
+  ["M9", 1384.767, 42.270],
+  ["M9", 1384.767, 36.270],
+  ["M9", 1384.767, 30.270],
+  ["M9", 1381.767, 42.270],
+  ["M9", 1381.767, 36.270],
+  ["M9", 1381.767, 30.270],
+  ["M9", 1378.767, 42.270],
+  ["M9", 1378.767, 36.270],
+  ["M9", 1378.767, 30.270],
+  ["M9", 1375.767, 42.270],
+  ["M9", 1375.767, 36.270],
+  ["M9", 1375.767, 30.270],
+  ["M9", 1372.767, 42.270],
+  ["M9", 1372.767, 36.270],
+  ["M9", 1372.767, 30.270],
+  ["M9", 1369.767, 42.270],
+  ["M9", 1369.767, 36.270],
+  ["M9", 1369.767, 30.270],
+  ["M9", 1366.767, 42.270],
+  ["M9", 1366.767, 36.270],
+  ["M9", 1366.767, 30.270],
+  ["M9", 1484.767, 42.270],
+  ["M9", 1484.767, 36.270],
+  ["M9", 1484.767, 30.270],
+  ["M9", 1481.767, 42.270],
+  ["M9", 1481.767, 36.270],
+  ["M9", 1481.767, 30.270],
+  ["M9", 1478.767, 42.270],
+  ["M9", 1478.767, 36.270],
+  ["M9", 1478.767, 30.270],
+  ["M9", 1475.767, 42.270],
+  ["M9", 1475.767, 36.270],
+  ["M9", 1475.767, 30.270],
+  ["M9", 1472.767, 42.270],
+  ["M9", 1472.767, 36.270],
+  ["M9", 1472.767, 30.270],
+  ["M9", 1469.767, 42.270],
+  ["M9", 1469.767, 36.270],
+  ["M9", 1469.767, 30.270],
+  ["M9", 1466.767, 42.270],
+  ["M9", 1466.767, 36.270],
+  ["M9", 1466.767, 30.270],
+  ["M9", 1584.767, 42.270],
+  ["M9", 1584.767, 36.270],
+  ["M9", 1584.767, 30.270],
+  ["M9", 1581.767, 42.270],
+  ["M9", 1581.767, 36.270],
+  ["M9", 1581.767, 30.270],
+  ["M9", 1578.767, 42.270],
+  ["M9", 1578.767, 36.270],
+  ["M9", 1578.767, 30.270],
+  ["M9", 1575.767, 42.270],
+  ["M9", 1575.767, 36.270],
+  ["M9", 1575.767, 30.270],
+  ["M9", 1572.767, 42.270],
+  ["M9", 1572.767, 36.270],
+  ["M9", 1572.767, 30.270],
+  ["M9", 1569.767, 42.270],
+  ["M9", 1569.767, 36.270],
+  ["M9", 1569.767, 30.270],
+  ["M9", 1566.767, 42.270],
+  ["M9", 1566.767, 36.270],
+  ["M9", 1566.767, 30.270],
+  ["M9", 1684.767, 42.270],
+  ["M9", 1684.767, 36.270],
+  ["M9", 1684.767, 30.270],
+  ["M9", 1681.767, 42.270],
+  ["M9", 1681.767, 36.270],
+  ["M9", 1681.767, 30.270],
+  ["M9", 1678.767, 42.270],
+  ["M9", 1678.767, 36.270],
+  ["M9", 1678.767, 30.270],
+  ["M9", 1675.767, 42.270],
+  ["M9", 1675.767, 36.270],
+  ["M9", 1675.767, 30.270],
+  ["M9", 1672.767, 42.270],
+  ["M9", 1672.767, 36.270],
+  ["M9", 1672.767, 30.270],
+  ["M9", 1669.767, 42.270],
+  ["M9", 1669.767, 36.270],
+  ["M9", 1669.767, 30.270],
+  ["M9", 1666.767, 42.270],
+  ["M9", 1666.767, 36.270],
+  ["M9", 1666.767, 30.270],
+  ["M9", 1784.767, 42.270],
+  ["M9", 1784.767, 36.270],
+  ["M9", 1784.767, 30.270],
+  ["M9", 1781.767, 42.270],
+  ["M9", 1781.767, 36.270],
+  ["M9", 1781.767, 30.270],
+  ["M9", 1778.767, 42.270],
+  ["M9", 1778.767, 36.270],
+  ["M9", 1778.767, 30.270],
+  ["M9", 1775.767, 42.270],
+  ["M9", 1775.767, 36.270],
+  ["M9", 1775.767, 30.270],
+  ["M9", 1772.767, 42.270],
+  ["M9", 1772.767, 36.270],
+  ["M9", 1772.767, 30.270],
+  ["M9", 1769.767, 42.270],
+  ["M9", 1769.767, 36.270],
+  ["M9", 1769.767, 30.270],
+  ["M9", 1766.767, 42.270],
+  ["M9", 1766.767, 36.270],
+  ["M9", 1766.767, 30.270],
+  ["M9", 1884.767, 42.270],
+  ["M9", 1884.767, 36.270],
+  ["M9", 1884.767, 30.270],
+  ["M9", 1881.767, 42.270],
+  ["M9", 1881.767, 36.270],
+  ["M9", 1881.767, 30.270],
+  ["M9", 1878.767, 42.270],
+  ["M9", 1878.767, 36.270],
+  ["M9", 1878.767, 30.270],
+  ["M9", 1875.767, 42.270],
+  ["M9", 1875.767, 36.270],
+  ["M9", 1875.767, 30.270],
+  ["M9", 1872.767, 42.270],
+  ["M9", 1872.767, 36.270],
+  ["M9", 1872.767, 30.270],
+  ["M9", 1869.767, 42.270],
+  ["M9", 1869.767, 36.270],
+  ["M9", 1869.767, 30.270],
+  ["M9", 1866.767, 42.270],
+  ["M9", 1866.767, 36.270],
+  ["M9", 1866.767, 30.270]
 ]

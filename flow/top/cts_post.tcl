@@ -171,39 +171,59 @@ foreach inst [$block getInsts] {
 close $report
 utl::info FLW 23 "Moved $moved clock gates onto the register tree."
 
-# Hang each SRAM's clock pin on the nearest leaf of the register tree. Most
-# of its bank registers sit behind the bank's clock gate, and the gated
-# clock cannot serve a memory that the APB side also reads.
+# Each SRAM's clock pin hangs on the register tree, which is later than the
+# macro tree that the tree builder would give it, at the net nearby that
+# arrives closest to the ungated registers' mean less the SRAM's lead. The
+# lead covers the SRAM's 50 ps input hold, which would otherwise take about
+# five hold buffers on every input, and the bank's short input paths keep
+# their setup slack. Most of a bank's registers sit behind its clock gate,
+# and the gated clock cannot serve a memory that the APB side also reads.
+set sram_lead 60.0
 set report [open $::env(REPORTS_DIR)/4_cts_sram_clock.txt w]
 foreach {name original} $::sram_clock_nets {
   set sram [$block findInst $name]
   set clock_pin [$sram findITerm clk]
-  lassign [pin_center $clock_pin] pin_x pin_y
-  set chosen ""
-  set nearest ""
-  foreach {net driver} $::tree_nets {
-    if {![string match clknet_leaf_* [$net getName]]} {
-      continue
-    }
-    lassign [pin_center $driver] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $distance < $nearest} {
-      set nearest $distance
-      set chosen $net
-    }
+  set target [expr {$register_mean - $sram_lead}]
+  set chosen [tree_net_for $clock_pin $target 60000]
+  if {$chosen eq ""} {
+    set chosen [tree_net_for $clock_pin $target 200000]
   }
   if {$chosen eq ""} {
-    utl::error FLW 21 "No leaf of the register tree found for $name."
+    utl::error FLW 21 "No register-tree net within 200 um of $name."
   }
   $clock_pin connect $chosen
-  puts $report [format "%-24s %-32s %6.1f um" $name [$chosen getName] [expr {$nearest / 1000.0}]]
+  puts $report [format "%-24s %-34s target %7.1f net %7.1f" $name [$chosen getName] $target \
+    [dict get $::tree_arrivals [$chosen getName]]]
 }
 close $report
 
-# Hold repair at both corners, then legalize. Setup repair is left to the
-# placement's pass: here it ran 900 iterations on the worst 5% without moving
-# the worst slack (-1,455 ps), which lies on paths that cross the center block.
+# setup, then hold at both corners, then legalize
 log_cmd estimate_parasitics -placement
+repair_timing_helper -setup
+
+# endpoints under the hold margin before repair, by kind
+set margin [expr {$::env(HOLD_SLACK_MARGIN)}]
+set kinds [dict create]
+foreach path [find_timing_paths -path_delay min -group_path_count 50000 -endpoint_path_count 1 -slack_max $margin] {
+  set pin [get_property $path endpoint]
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  set port [get_property $pin lib_pin_name]
+  if {[string match *u_ram* $cell]} {
+    set kind sram
+  } elseif {$port eq "SI"} {
+    set kind scan_in
+  } elseif {[string match u_tile_* $cell]} {
+    set kind tile
+  } else {
+    set kind other
+  }
+  dict incr kinds $kind
+}
+utl::info FLW 26 "Hold endpoints under $margin ps before repair: $kinds."
+if {[info exists ::env(CTS_DEBUG_ODB)]} {
+  write_db $::env(CTS_DEBUG_ODB)
+}
+
 repair_timing_helper -hold
 log_cmd detailed_placement
 utl::info FLW 24 "Placement violations [check_placement -verbose]."

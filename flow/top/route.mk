@@ -5,16 +5,24 @@ export TILE_GDS ?= $(TILE_VIEWS)/6_final.gds
 export ADDITIONAL_GDS = $(TILE_GDS)
 
 # clock tree
-# The tree builder puts the SRAMs and the clock gates on its macro tree with
-# the tiles, which it balances by the tiles' internal latency, so both came
-# out well ahead of the registers. The SRAMs' clock pins are taken off the
-# net before the tree is built and hung on the register tree's nearest leaf
-# after it, and each clock gate moves to the register tree's net that lines
-# its registers up with the ungated ones.
+# The tree builder puts the SRAMs, the tiles and the clock gates on its
+# macro tree, which it balances by the tiles' internal latency, and the
+# registers on a tree of their own. The SRAMs' clock pins are taken off the
+# net before the tree is built and hung on the register tree after it, and
+# each clock gate moves to the register tree's net that lines its registers
+# up with the ungated ones.
 export PRE_CTS_TCL = $(TOP_DIR)/cts_pre.tcl
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_CLOCK_LAYER = M5
-export CTS_BUF_DISTANCE = 60
+
+# Trials of the tree alone on one placement (build/cts_exp): larger buffers
+# 100 um apart took the registers' median arrival at SS from 894 to 796 ps,
+# and buffer sites not kept off the macros (legalized after) put the middle
+# 80% of the registers within 76 ps instead of 98 and left 1,573 hold misses
+# at FF before repair instead of 1,970, both with the tiles' clock pins off
+# the net.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_obstruction_aware \
+  -distance_between_buffers 100 \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # Repair waits for the tree, because the port budgets count from the
 # registers' mean arrival.
@@ -22,6 +30,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/cts_post.tcl
 export TIMING_SDC = $(TOP_SDC)
 export HOLD_SLACK_MARGIN = 15
+export TNS_END_PERCENT = 100
 
 # global route, with the tiles on the parent's track phase
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route_pre_global.tcl
