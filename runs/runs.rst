@@ -52,3 +52,47 @@ placement parasitics and ideal clocks.
      - --
      - 58,365 placed, 1950.48 x 69.66 um
      - *Top floorplan and placement*
+   * - tile base, smaller tree buffers
+     - ``ltm_tile``
+     - 07b3ab3 (flow 55363b3)
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +30.3 (sign-off, SS)
+     - 0
+     - +10.2 (sign-off, FF)
+     - 0
+     - 0
+     - 4,290 um2, 61%
+     - *Tile sign-off with the smaller clock buffers*
+   * - top ``build/top_r7``
+     - ``ltm_top``
+     - 0200808
+     - detailed placement
+     - -723.3
+     - -32,999
+     - --
+     - --
+     - --
+     - 57,599 placed
+     - *Top placement with local copies of the broadcasts*
+   * - top ``build/top_r10``
+     - ``ltm_top``
+     - 931191c
+     - detailed placement
+     - -169.2
+     - -1,918
+     - --
+     - --
+     - --
+     - 57,829 placed
+     - *Top placement with local copies of the broadcasts*
+   * - top ``build/top_r11``
+     - ``ltm_top``
+     - dce6129
+     - detailed placement
+     - +0.9
+     - 0
+     - --
+     - --
+     - --
+     - 57,463 placed, 1950.534 x 69.660 um
+     - *Top placement with local copies of the broadcasts*

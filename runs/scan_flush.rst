@@ -21,5 +21,25 @@ flop of the netlist is in the report.
    * - same netlist with the scan input of one flop of chain 1 tied low
      - ``SCAN FAIL chain 1: scan_out never repeats scan_in``
 
-The second row is the bench seen failing on a bad input. The top's chains are
-not flushed yet.
+The second row is the bench seen failing on a bad input.
+
+``make scan-top`` runs the same bench on the top's netlist together with the
+tile's. Both netlists are written without taps, fill and decaps, tile t's
+chain k is the top's chain 4t+k, and the parent's own chains are 32 to 35 on
+``clk_core`` and 36 on ``clk_apb``. The SRAMs hold no scan register and are
+given ports only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Result
+   * - top ``3_4_place_resized.odb`` of ``build/top_td`` (RTL de52072) with the
+       routed tile of ``build/top_route_r6/tile_views``
+     - ``SCAN PASS``: 32 tile chains of 990 and 991 registers, the parent's
+       core chains of 1,491, 1,491, 1,491 and 1,492 and its APB chain of 104;
+       55 minutes in Icarus
+
+The top's flush was not run on a bad input of its own; its bench and the
+chain check are the tile's, which were seen to fail. It has not been run on
+the latest placement or on a routed top.

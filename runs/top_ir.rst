@@ -193,5 +193,35 @@ Not done
 The figures are estimates. The parent's power is the activity estimate, the
 SRAMs rest on their typical-only model, and the placement is run 6's, from the
 parent RTL before its corridor registers. Sign-off's own IR check was not run,
-since it needs the routed top. The feed points in ``signoff/ltm_top.toml``
-still are the old grid's and must be written again from the new floorplan.
+since it needs the routed top.
+
+Estimate on the latest placement
+--------------------------------
+
+``make -f flow/top/top.mk ir TOP_WORK=build/top_r11`` ran the same scripts on
+the placement of RTL dce6129, on the strip whose tiles now sit on the
+0.432 um grid (1950.534 um long). The tiles draw their power from the tile's
+latest sign-off run (15.23 mW each on the bench's workload), the SRAMs 5 mW
+each, and the parent's cells 88.0 mW by the activity estimate, 309.9 mW in
+all. Every tile and SRAM is within the 1.8% share:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - VDD (%)
+     - VSS (%)
+   * - worst tile, T2
+     - 0.403
+     - 1.265
+   * - end tiles T0 and T7
+     - 0.997, 0.987
+     - 0.686, 0.619
+   * - worst SRAM, bank 19
+     - 0.352
+     - 1.126
+
+The worst drop in the parent's cells is 1.021% on VDD and 1.186% on VSS, and
+1.276% and 1.482% at 1.25 times the power. The feed points in
+``signoff/ltm_top.toml`` were written again from this floorplan by
+``flow/ir/bumps.tcl`` (420 on VDD, 399 on VSS).

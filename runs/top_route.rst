@@ -198,19 +198,112 @@ via or blockage of the parent lies on M7 at those places
 (``build/top_route_scratch/row_probe.tcl`` over T2). Why it does so was not
 found. The failed database is ``results/.../5_1_grt-failed.odb``.
 
+Cause of the M7 overflow
+------------------------
+
+A scratch study of the same tree (``build/grt_probe``) read the router's
+free M7 tracks per gcell over T3 with variants of the tile's abstract. The
+abstract listed each M6 supply strap twice, as a pin and as a blockage, and
+the router copies a macro's blockages on the layer below the top routing
+layer onto the top layer. Each M6 strap thus became an M7 blockage across the
+whole tile, which left M7 no capacity on every strap row of all eight tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Abstract
+     - Free M7 tracks a gcell on strap rows over T3
+     - Overflow after global route
+   * - as written before (pins and M6 blockages)
+     - 0
+     - 49 (M4 12, M6 1, M7 36)
+   * - M6 blockages left out, pins kept
+     - 5.43 (as on rows without straps)
+     - 0, after 15 extra iterations (35 minutes on 3 threads)
+
+``flow/abstract/write_lef.tcl`` no longer writes the M6 blockages (commit
+8942dd7); the pins still close M6 under the straps. The power grid over the
+tiles is the same with either abstract. Over every tile M6 keeps only 3 free
+tracks a gcell against 6 elsewhere, which follows from the whole-tile M5
+blockage, and was the last congestion to clear.
+
+Clock tree on the latest placement
+----------------------------------
+
+The tree was built again on the placement of RTL dce6129 (``build/top_r11``,
+placed WNS +0.9 ps), in ``build/top_route`` with
+``make -f flow/top/route_flow.mk seed cts``, after four changes to the
+flow:
+
+- the dwell registers' eight copies had one clock gate whose branch spanned
+  1,616 um; ``flow/top/cts_pre.tcl`` now clones such a gate for each 150 um
+  stretch that holds its registers (6 stretches, 5 clones);
+- trials of the tree alone on one placement (``build/cts_exp``) chose
+  buffers of ``BUFx8`` to ``BUFx24`` 100 um apart, placed without keeping
+  off the macros;
+- each SRAM's clock hangs on the register tree's net that arrives 60 ps
+  before the registers' mean at SS, to cover its 50 ps input hold;
+- a clock gate is judged to be on the register tree by its net, not by the
+  net's name, since the tree's wire repair renames nets. 145 gates moved,
+  against 129 before.
+
+The ungated registers' mean arrival is 794 ps at SS (856 ps on the previous
+placement with the smaller buffers 60 um apart). Setup repair after the tree left 606 failing endpoints at SS
+(worst -249 ps). Before hold repair, with the SRAM and gate moves made, the
+hold checks read (a database written before hold repair, timed with
+placement parasitics in a session of the flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold slack below
+     - 0 ps
+     - -20 ps
+     - -50 ps
+     - -100 ps
+   * - SS, endpoints
+     - 2,861
+     - 2,108
+     - 1,387
+     - 756
+   * - FF, endpoints
+     - 6,759
+     - 5,131
+     - 2,530
+     - 912
+
+With the 15 ps margin the flow counted 7,885 endpoints: 2,134 scan inputs,
+5,177 other register inputs, 549 SRAM inputs and 25 tile inputs. Hold repair
+stopped at the buffer limit (20% of the instances, RSZ-0060), so the tree
+stage does not end and global and detailed routing were not reached on this
+placement.
+
+The worst hold paths show the cause. The tree is balanced at SS, but its
+paths differ in how much of their delay lies in wire, which does not get
+faster at FF. Two clock gates of the controller, for tiles 4 and 5, hang on
+register-tree nets that arrive at the same time at SS, one reached through
+buffers only (478 ps at FF) and one through a long wire and a heavily loaded
+leaf (792 ps at FF)::
+
+   u_control.g_tile[5].offset[12]/CLK   547.7 ps at FF
+   u_control.g_tile[4].previous[3]/CLK  921.3 ps at FF
+   hold slack on the scan path between them: -296.7 ps
+
+The tiles' own clock pins are on the tree builder's macro tree, whose long
+buffered wires scale with the corner differently again: on an earlier tree
+the registers arrived about 270 ps after the tiles at FF while balanced at
+SS. Hanging each tile on the register tree instead was tried and rejected:
+near the end tiles no register-tree net within 200 um arrives early enough
+for the tile's 187 ps internal latency (the nets found arrived 160 to 230 ps
+late).
+
 Open
 ----
 
-- Global routing: 49 overflow (36 on M7 over T3). Detailed routing, fill,
-  GDS, the final report and hand-off were not reached.
-- The flow's setup slack is -1,880 ps after the tree. The worst paths are
-  the ``cfg_`` write data from the middle of the center block to the end
-  tiles and the center block's own paths (``cfg_addr`` from ``core_ready``).
-- Hold after repair is -205 ps at ``u_csr.read_data[7][13]`` and the flat
-  hold of ``cfg_rdata`` at FF is down to -305 ps.
-- The clock tree's latency is 484 to 1,272 ps and does not yet meet the
-  plan's balance (R3). The register tree's trunk on a strip 28 times as long
-  as high is the main cause.
-- A newer placement of the top was being written from 21:45
-  (``3_4_place_resized.odb`` at 22:07). The placed database had not changed
-  by the end of global routing, so this run kept its copy of 21:12.
+- The top's clock tree: its branches must have the same make-up of wire and
+  buffers at every depth, so that a balance at SS holds at FF. The next step
+  is a trunk built by script, buffers at equal spacing along the corridor
+  with the tiles, SRAMs and clock gates hung at matched taps, and the tree
+  builder used only below the taps (``clock_tree_synthesis -clk_nets``).
+- Global and detailed routing, fill, GDS, the whole sign-off, sign-off IR
+  and flat timing of the routed top.

@@ -141,7 +141,9 @@ foreach inst [$block getInsts] {
   if {[$clock_pin getNet] eq "NULL" || $gated_net eq "NULL" || ![ungated_clock_net [$clock_pin getNet]]} {
     continue
   }
-  if {[string match clknet_*clk_core_regs [[$clock_pin getNet] getName]] || ![string match *clk_core* [[$clock_pin getNet] getName]]} {
+  # already on the register tree; the tree's wire repair renames some of
+  # the macro tree's nets, so the name alone does not tell
+  if {[dict exists $::tree_arrivals [[$clock_pin getNet] getName]]} {
     continue
   }
   set gate_arrival [late_arrival $clock_pin]

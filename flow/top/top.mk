@@ -17,7 +17,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) TILE_VIEWS=$(VIEWS) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*"
 
-.PHONY: views check-views synth floorplan place report congestion bumps ir flat
+.PHONY: views check-views synth floorplan place report congestion bumps ir flat picture
 
 # tile views from TILE_ODB: LEF, and Liberty one corner a session (the
 # typical one serves signoff's power and typical-corner timing)
@@ -76,3 +76,11 @@ flat: check-views
 	  TILE_NETLIST=$(FLAT)/ltm_tile.v TILE_SPEF=$(FLAT)/ltm_tile.spef \
 	  TOP_NETLIST=$(FLAT)/ltm_top.v TOP_SPEF=$(FLAT)/ltm_top.spef REPORT=$(FLAT)/inner_edge_ss.txt \
 	  sta -no_init -exit flow/timing/flat.tcl > $(FLAT)/flat.log
+
+# layout picture of the placed strip, folded into four rows (runs/top_placed.png)
+picture:
+	DATABASE=$(TOP_RESULTS)/3_place.odb IMAGE=$(TOP_WORK)/picture QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash -exit flow/top/picture.tcl
+	convert $(TOP_WORK)/picture_1.png $(TOP_WORK)/picture_2.png $(TOP_WORK)/picture_3.png \
+	  $(TOP_WORK)/picture_4.png -background black -splice 0x6 -append -resize 975x -colors 64 \
+	  $(TOP_WORK)/top_placed.png

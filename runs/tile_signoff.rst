@@ -1,0 +1,49 @@
+Tile sign-off with the smaller clock buffers
+============================================
+
+The tile's own drop missed its 0.6% share by 0.02 points in the first
+sign-off, at one spot under two stacked ``BUFx24`` tree buffers (see *Tile
+clock tree, routing and sign-off*). The flow now builds the tree from
+``BUFx4`` and ``BUFx8`` only (``CTS_BUF_LIST`` in ``flow/tile/config.mk``,
+commit 55363b3). The tile was taken again from synthesis to GDS with
+``make tile NUM_CORES=6`` (``build/tile``), and its views for the top were
+written from the routed database, one corner a session.
+
+The flow's own figures after routing: hold repair found 1,016 failing
+endpoints and inserted 2,244 buffers (3,309 with the stock list), 61%
+utilization, and a worst setup slack of +30.3 ps in the final report.
+
+The whole sign-off (``signoff run signoff/ltm_tile.toml``, output
+``build/signoff/ltm_tile``, pending list of commit 55363b3) ended::
+
+   SIGNOFF PASS ltm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+A first run of the same database, with ``--record``, failed only because the
+pending list still held rows for the drop and the recorded figures, under
+which nothing failed any more. It wrote the figures of ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - setup, ``func``
+     - +30.3 ps at SS (snapshot to ``res_data[28]``), +112.4 ps at TT, +139.3 ps at FF
+   * - hold, ``func``
+     - +31.0 ps at SS, +19.4 ps at TT, +10.2 ps at FF (``point_phase[4]`` to a scan input)
+   * - port register skew
+     - 31.7 ps at SS against 44.4 ps, mean arrival 200 ps (SS), 117 ps (FF)
+   * - static drop
+     - VDD 0.343% (2.40 mV), VSS 0.389% (2.72 mV) against 0.6%
+   * - power, workload run at TT
+     - 15.23 mW (16.70 mW with the stock tree)
+   * - routing and DRC
+     - 0 violations, 0 shorts, 0 opens; the deck on 36 of 91 windows passes
+   * - cells
+     - 27,617 without buffers and ties (at most 60,000)
+
+The tile's Liberty views give a clock insertion of 139 to 157 ps at SS and
+81 to 83 ps at FF (``min_clock_tree_path`` and ``max_clock_tree_path``),
+against the 200 ps mean arrival at the port registers that sign-off reads at
+SS. The views come from the flow's estimate of the tree, so a top balanced to
+them places the tiles' registers about 43 ps later at SS than it assumes.

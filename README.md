@@ -12,62 +12,82 @@ and the die-to-die adapter.
 
 ![The placed strip, folded into four rows: tiles T0 to T3, the center block with its twenty SRAMs in mirrored pairs, tiles T4 to T7](runs/top_placed.png)
 
-The picture is the first placement of the top (run 6 of *Top floorplan and
-placement*), folded into four rows of about 490 um each.
+The picture is the placement of the top at RTL commit dce6129 (run
+`build/top_r11` of *Top placement with local copies of the broadcasts*),
+folded into four rows of about 490 um each.
 
 ## Targets
 
 Figures name the run record in `runs/` that holds them and the commit of the
-RTL they were made from. Placement figures use placement parasitics and
-ideal clocks, and the top's figures rest on the tile's abstract views and on
-the typical-only SRAM model, so they are estimates.
+RTL or flow they were made from. Placement figures use placement parasitics
+and ideal clocks, and the top's figures rest on the tile's abstract views and
+on the typical-only SRAM model, so they are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| tile size | about 20,000 placed instances, at most 40,000 | 29,637 cells after synthesis, 29,614 placed, 32,827 routed | *Tile synthesis and placement*, *Tile clock tree, routing and sign-off*; 07b3ab3 |
+| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed (`build/signoff/ltm_tile`) | *Tile sign-off with the smaller clock buffers*; flow 55363b3 |
+| tile size | about 20,000 placed instances, at most 40,000 | 29,637 cells after synthesis, 29,614 placed; 27,617 at sign-off without buffers and ties | *Tile synthesis and placement* (07b3ab3), *Tile sign-off with the smaller clock buffers* |
 | `PATTERN_CLASSES` | 2, 4 or 8, nearest 20,000 a tile | 4 (the sign terms need two preceding bits, so 2 is not supported) | 07b3ab3 |
-| tile outline | placed area / 0.58, 2:1 | die 121.446 x 60.480 um (2.008:1), 56.9% placed, 63.1% routed | same |
-| tile timing, 888 ps at SS, 5% OCV | placed WNS no worse than -44 ps; sign-off slack | placed +66.3 ps; routed setup +20.2 ps at SS, hold +10.6 ps at FF, both modes | same; sign-off run `build/tile_so_full` |
-| tile sign-off | SIGNOFF PASS | FAIL on ir (0.620% against 0.6%, one clock-buffer hot spot) and record; every other check passes, timing, DRC, LVS, equivalence and gate simulation among them | *Tile clock tree, routing and sign-off*; 1e5c9c1 |
-| parent size | about 13,000 placed, at most 26,000 | 34,152 logic cells, 58,365 placed with port buffers, repeaters and taps | *Top floorplan and placement* run 6; 1261e83 |
-| strip | about 28:1, channels at most 10 um | 1950.48 x 69.66 um (28.0:1), channels 5.02 um | same |
-| top timing, 888 ps at SS | placed WNS no worse than -44 ps | -1,409.0 ps on run 6; -918.3 ps after the RTL's corridor registers and timing-driven placement (resized, before legalization) | *Top floorplan and placement* (1261e83), *Top placement after the parent's timing changes* (de52072) |
-| tile-to-parent paths, flat | positive slack | `res_` +295 ps, `dwl_` +438 ps, `cfg_` into the tiles down to -1,548 ps on run 6 | *Top flat timing*; 1261e83 |
-| static IR, top share | 1.8% per rail at the workload's power | early estimate on the first placement with the reworked grid: worst tile 1.388%, worst SRAM 1.124% (tiles at their sign-off power of 16.7 mW); sign-off IR not run | *Top early static IR drop*; 8f6bc68 |
-| absorption | at most 96 cycles | 27 cycles | bench, workload run; f0087d3 |
-| settings loop | at most 9 cycles | 7 cycles (6 before the corridor registers) | bench, train run; f0087d3 |
-| bench | BENCH PASS, under 40 s | 10 runs pass, about 28 s | bench at both levels; 8db0f04 |
-| mutants | 26 of 30 and 14 of 20 | top 30 of 30 and 18 of 20; tile 30 of 30 and 20 of 20 | 8db0f04 |
+| tile outline | placed area / 0.58, 2:1 | die 121.446 x 60.480 um (2.008:1), 56.9% placed, 61% routed | same |
+| tile timing, 888 ps, 5% OCV | placed WNS no worse than -44 ps; sign-off slack | placed +66.3 ps; sign-off setup +30.3 ps at SS, hold +10.2 ps at FF, both modes | same |
+| tile drop | 0.6% inside a tile | VDD 0.343%, VSS 0.389% | same |
+| tile power, workload | (input to the top's drop) | 15.23 mW at TT | same |
+| parent size | about 13,000 placed, at most 26,000 | 34,146 logic cells, 57,463 placed with 5,244 port buffers, 5,163 repeaters, 0 hold buffers and 12,910 taps | *Top placement with local copies of the broadcasts*, `build/top_r11`; dce6129 |
+| strip | about 28:1, channels at most 10 um | 1950.534 x 69.660 um (28.0:1), channels 5.130 um | same |
+| top timing, 888 ps at SS | placed WNS no worse than -44 ps | +0.9 ps, TNS 0 (was -1,409 ps on the first placement) | same |
+| tile-to-parent paths, flat | positive slack | on the first placement only: `res_` +295 ps, `dwl_` +438 ps, `cfg_` into the tiles down to -1,548 ps | *Top flat timing*; 1261e83 |
+| static IR, top share | 1.8% per rail at the workload's power | early estimate: worst tile 1.265% (T2, VSS), worst SRAM 1.126% (bank 19, VSS); sign-off IR not run | *Top early static IR drop*, `build/top_r11`; dce6129 |
+| absorption | at most 96 cycles | 27 cycles | bench, workload run; dce6129 |
+| settings loop | at most 9 cycles | 8 cycles | bench, train run; dce6129 |
+| bench | BENCH PASS, under 40 s | 10 runs pass, about 33 s | bench at both levels; 9f66867 |
+| mutants | 26 of 30 and 14 of 20 | top 30 of 30 and 18 of 20; tile 30 of 30 and 20 of 20 | top e902faf, tile 8db0f04 |
 | coverage | 90% of lines and branches | 98.3% of lines, 95.2% of branches | `make coverage`; 07b3ab3 |
+| scan flush | every chain | tile: 4 chains pass; top: 37 chains pass on the placed top of de52072 with the routed tile | *Scan flush* |
 
 ## Status
 
-Nothing is signed off yet. The RTL and the testbench are complete at full
-size, and the bench, mutants and coverage pass at both levels. The tile is
-routed to GDS, meets timing in both modes at SS and FF, and passes DRC and LVS;
-its sign-off fails only on the tile's own static drop (0.620% against 0.6%)
-and on the missing recorded row.
+The tile is signed off (SIGNOFF PASS). The top is placed at full size within
+its timing target, but its clock tree, routing and sign-off are open.
 
-The top is placed but not routed, and is far from its targets:
-
-- Timing: the first placement missed by 1.4 ns on paths that crossed the
-  950 um center block in one cycle. The `cfg_` bus now has a corridor register
-  each way, the map banks and the tile answers reach the CSR from registers
-  without a round trip, and placement is timing-driven again, which brought
-  the worst slack to -918 ps. The gradient controller's per-tile logic still
-  combines broadcasts from the middle of the strip in one cycle, and the
-  detailed placement of that run stopped on one tap cell outside the rows.
-- Routing: the clock tree was built on the first placement, and its global
-  route left 49 overflow over T3 on gcell edges without M7 capacity, so no
-  detailed route or whole sign-off of the top exists yet.
-- Static IR: with the reworked grid the early estimate is within the top's
-  1.8% share at every tile and SRAM, with little margin at the tiles, since
-  M8 is the only lengthwise layer over them. Sign-off's own IR needs the
-  routed top.
+- Top timing: the first placement missed by 1.4 ns on paths that crossed the
+  center block in one cycle. The `cfg_` bus has a corridor register each
+  way, each tile's part of the gradient controller works from registered
+  copies of the broadcasts, the sign words reach the center through two
+  registers, and the copies are kept from being merged by synthesis. The
+  placed WNS is now +0.9 ps at SS.
+- Top clock tree: the tree is built on the latest placement, but hold
+  repair after it stops at the buffer limit, with 6,759 endpoints under 0 ps
+  at FF. The tree is balanced at SS, and its branches differ in how much of
+  their delay lies in wire, so they drift apart at FF by up to about 300 ps.
+  A trunk built by script with matched taps is the next step (*Top clock
+  tree and routing*).
+- Top routing: the 49 global-route overflow of the first placement came
+  from M6 blockages in the tile's abstract, which the router copies onto M7.
+  Without them a global route of that tree ended with no overflow. The top
+  has not been routed in the flow since, and has no GDS or whole sign-off.
+- Static IR: the early estimate on the latest placement, with the tiles at
+  their sign-off power, is within the top's 1.8% share at every tile and
+  SRAM. Sign-off's own IR needs the routed top.
 - The front end is not given the clock phase that the `fe_` budgets count
   from (design review S2), listed in `signoff/pending`.
 - The 24-bit counter saturation is tested only by a long run outside the
   bench's time budget, listed in `signoff/pending`.
+
+Known weaknesses of the bench, found by the mutant run and left as they are:
+
+- Mutant 103 (tile 3's dwell sequencer accepting `dwl_start` while busy)
+  changes no port of the top. The dwell scheduler is the only driver of
+  `dwl_start` and starts a dwell only after every tile's sign word for the
+  previous one has reached the parent, which a tile sends two cycles after
+  its dwell closes, so no start reaches a busy tile. The tile is tested only
+  in place.
+- Mutant 105 (bank 6's write count with bit 1 inverted, so that the bank
+  counts as complete one cycle after its second merge) changes no port of
+  the top. Banks 6 and 9 serve the same two tiles, and bank 9's counts
+  arrive six beats later, so bank 6 always completes at least two cycles
+  before a dwell's last merge, and neither ABSORB nor the dwell's end moves.
+  The collide run now sweeps a map write across the merges of banks 3 and
+  13, which catches the same fault on those banks.
 
 ## Building and testing
 
@@ -85,7 +105,8 @@ on every level. Other targets:
 | `make xprop` | four-state Icarus run: no output unknown after reset |
 | `make mutants` | `signoff run --only mutants` at both levels |
 | `make tile-place`, `make tile` | the tile's flow through placement, or to GDS |
-| `make top-place`, `make top` | the top's flow through placement, or to GDS |
+| `make scan-tile`, `make scan-top` | scan flush through every chain of a level's netlist (Icarus) |
+| `make top-place`, `make top` | the top's flow through placement, or to GDS (the top's tree stage does not end yet) |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the project's own scripts |
 
 A stage is redone when the content of its inputs changes. Results go under
