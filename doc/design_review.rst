@@ -78,9 +78,11 @@ First review
        each of 74 inputs on 20 SRAMs), about 27,000 with its 11,000 logic
        cells.
      - medium
-     - The SRAM clock pins hang on a later leaf so that hold needs few
-       buffers. The parent's size is corrected from the first placement,
-       without padding or removing function.
+     - The SRAM clock pins leave the tree builder's macro tree, which came
+       ahead of the registers, and hang on the register tree at a net that
+       arrives 60 ps before the registers' mean, so that the SRAMs' 50 ps
+       input hold needs few buffers. The parent's size is corrected from the
+       first placement, without padding or removing function.
      - flow: instance count by kind (logic, port buffers, repeaters, hold
        buffers, taps) at the first placement of the top, in its run record
    * - R6

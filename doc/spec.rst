@@ -535,8 +535,9 @@ Clock distribution
 far ends of T0 and T7. Each tile has its own tree. The top's tree drives the
 eight tile clock pins with equal delay and balances the parent's registers to
 the tiles' internal register latency, not to the tile clock pins. The SRAM clock
-pins hang on a later leaf than the bank registers that drive them, so the
-SRAMs' 50 ps hold needs few buffers. ``clk_apb`` serves the APB slave and its
+pins hang on the register tree rather than on the tree builder's macro tree,
+at a net that arrives 60 ps before the registers' mean, so that the SRAMs'
+50 ps input hold needs few buffers. ``clk_apb`` serves the APB slave and its
 end of the crossing only. Insertion delay and skew are measured by the
 project's own script.
 
@@ -594,6 +595,16 @@ wires to each end of the center block. The 6 um corridor offers about 220
 lengthwise tracks (125 on M4 and 93 on M6). Over a tile M6 has about 810
 tracks, of which the straps take at most a quarter, so the buses run over the
 tiles and the corridor carries the rest and the repeaters.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit dce6129, at which the bench, the mutant runs and
+coverage pass at both levels and both levels meet the placement timing
+target. After the freeze an RTL change needs a reason from a report, a
+review or a failing test. At 58% utilization the tile's first placement set
+its die at 121.446 by 60.480 um (2.008:1), and the strip that follows is
+1,950.534 by 69.660 um (28.0:1), with channels of 5.130 um between tiles.
 
 Settings loop
 ~~~~~~~~~~~~~

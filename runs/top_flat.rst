@@ -82,3 +82,49 @@ fallback, one register each way in the corridor, would put each tile's
 
 The same run on the placement of run 4 gave ``cfg_`` in slacks between -7.5
 (T3) and -1,271.4 ps (T7), with the same paths worst.
+
+With the clock tree, on the latest placement
+--------------------------------------------
+
+``flow/timing/flat.tcl`` now reads the constraints with the tree built and
+the clocks propagated, at a corner of choice. It ran in ``func`` at SS and
+at FF on the top of RTL dce6129 with its clock tree (``build/top_route``,
+the database written after setup repair and before hold repair, timed with
+placement parasitics) and the routed tile's netlist and extracted SPEF for
+every copy (output ``build/top_r11_flat``). Worst slack of each group over
+the eight tiles, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - ``res_`` out of the tiles
+     - +103.0 (T0)
+     - -185.7 (T4)
+     - +378.4 (T0)
+     - -219.7 (T4)
+   * - ``cfg_rdata``, ``cfg_rvalid`` out
+     - -83.5 (T7)
+     - -106.7 (T6)
+     - +202.1 (T7)
+     - -133.2 (T3)
+   * - ``cfg_`` into the tiles
+     - +26.1 (T1)
+     - -93.9 (T5)
+     - +279.2 (T1)
+     - -137.6 (T5)
+   * - ``dwl_`` into the tiles
+     - +292.1 (T7)
+     - -62.0 (T2)
+     - +506.2 (T6)
+     - -103.5 (T2)
+
+The script exits 1 with 15 failing figures at SS and 19 at FF. The corridor
+registers brought every ``cfg_`` write into the tiles within reach (it was
+-1,548 ps at T7 on the first placement), and only T7's read data back
+misses setup at SS. The hold misses are those of a tree whose branches
+drift apart at FF (see *Top clock tree and routing*), before hold repair.

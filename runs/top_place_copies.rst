@@ -99,3 +99,8 @@ pins' keep-out is gone, so that detailed placement passed.
 .. image:: top_placed.png
 
 The picture is ``make -f flow/top/top.mk picture TOP_WORK=build/top_r11``.
+
+``flow/checks/top_floorplan.tcl`` passed on this placement: strip
+1950.53 x 69.66 um (28.0), channels of 5.13 um between neighbouring tiles, a
+center block of 948.19 um, 5,073 ports on the front-end edge and 175 on the
+adapter edge, and all 5,072 front-end port buffers in the band.

@@ -297,6 +297,27 @@ near the end tiles no register-tree net within 200 um arrives early enough
 for the tile's 187 ps internal latency (the nets found arrived 160 to 230 ps
 late).
 
+Global route of the latest placement
+------------------------------------
+
+Since the tree stage does not end, a copy of its database from before hold
+repair was given to the flow's global route as ``4_cts.odb`` in a scratch
+folder (``make -f flow/top/route_flow.mk grt ROUTE_WORK=build/top_route_grt
+NUM_CORES=8``). With the abstract without M6 blockages it ended with no
+overflow after 12 of its 30 extra iterations, in 13 minutes::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1706568        467021           27.37%             0 /  0 /  0
+   M3             2044854        270015           13.20%             0 /  0 /  0
+   M4             1629591        366916           22.52%             0 /  0 /  0
+   M5             1615293         92137            5.70%             0 /  0 /  0
+   M6             1693452        450075           26.58%             0 /  0 /  0
+   M7             1815593         90417            4.98%             0 /  0 /  0
+   Total         10505351       1736581           16.53%             0 /  0 /  0
+
+The total wire length is 1,097,276 um. Hold buffers, which the tree stage
+would add, are not in this database.
+
 Open
 ----
 

@@ -35,19 +35,24 @@ on the typical-only SRAM model, so they are estimates.
 | parent size | about 13,000 placed, at most 26,000 | 34,146 logic cells, 57,463 placed with 5,244 port buffers, 5,163 repeaters, 0 hold buffers and 12,910 taps | *Top placement with local copies of the broadcasts*, `build/top_r11`; dce6129 |
 | strip | about 28:1, channels at most 10 um | 1950.534 x 69.660 um (28.0:1), channels 5.130 um | same |
 | top timing, 888 ps at SS | placed WNS no worse than -44 ps | +0.9 ps, TNS 0 (was -1,409 ps on the first placement) | same |
-| tile-to-parent paths, flat | positive slack | on the first placement only: `res_` +295 ps, `dwl_` +438 ps, `cfg_` into the tiles down to -1,548 ps | *Top flat timing*; 1261e83 |
+| tile-to-parent paths, flat | positive slack | with the tree built, before hold repair: setup at SS `res_` +103.0, `cfg_` in +26.1, `dwl_` +292.1, `cfg_` out -83.5 ps (T7); hold at FF down to -219.7 ps | *Top flat timing*, `build/top_r11_flat`; dce6129 |
 | static IR, top share | 1.8% per rail at the workload's power | early estimate: worst tile 1.265% (T2, VSS), worst SRAM 1.126% (bank 19, VSS); sign-off IR not run | *Top early static IR drop*, `build/top_r11`; dce6129 |
 | absorption | at most 96 cycles | 27 cycles | bench, workload run; dce6129 |
 | settings loop | at most 9 cycles | 8 cycles | bench, train run; dce6129 |
 | bench | BENCH PASS, under 40 s | 10 runs pass, about 33 s | bench at both levels; 9f66867 |
-| mutants | 26 of 30 and 14 of 20 | top 30 of 30 and 18 of 20; tile 30 of 30 and 20 of 20 | top e902faf, tile 8db0f04 |
-| coverage | 90% of lines and branches | 98.3% of lines, 95.2% of branches | `make coverage`; 07b3ab3 |
+| mutants | 26 of 30 and 14 of 20 | top 30 of 30 and 18 of 20; tile 30 of 30 and 20 of 20 | `make -j5 ci` on a clean clone of 29554d3 (RTL dce6129) |
+| coverage | 90% of lines and branches | 98.4% of lines, 95.6% of branches | same |
 | scan flush | every chain | tile: 4 chains pass; top: 37 chains pass on the placed top of de52072 with the routed tile | *Scan flush* |
 
 ## Status
 
 The tile is signed off (SIGNOFF PASS). The top is placed at full size within
 its timing target, but its clock tree, routing and sign-off are open.
+
+The RTL is frozen at commit dce6129. After the freeze an RTL change needs a
+reason from a report, a review or a failing test. The outlines that 58% tile
+utilization set are a tile of 121.446 x 60.480 um and a strip of
+1950.534 x 69.660 um.
 
 - Top timing: the first placement missed by 1.4 ns on paths that crossed the
   center block in one cycle. The `cfg_` bus has a corridor register each
