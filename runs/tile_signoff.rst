@@ -47,3 +47,13 @@ The tile's Liberty views give a clock insertion of 139 to 157 ps at SS and
 against the 200 ps mean arrival at the port registers that sign-off reads at
 SS. The views come from the flow's estimate of the tree, so a top balanced to
 them places the tiles' registers about 43 ps later at SS than it assumes.
+
+The floorplan checks of both levels (``flow/checks/tile_floorplan.tcl`` and
+``flow/checks/top_floorplan.tcl``) now also measure the SLVT share of the
+instances, taps, fill, decaps and macros aside, against 35%. The tile's
+placed database reads 10.2% (2,940 of 28,746), and a scratch copy with every
+LVT cell swapped for its SLVT twin (``build/checks_bad``) fails::
+
+   SLVT 28746 of 28746 instances, 100.0%
+   FAIL SLVT share 100.0% is over 35%
+   tile floorplan: 1 failures

@@ -103,4 +103,5 @@ The picture is ``make -f flow/top/top.mk picture TOP_WORK=build/top_r11``.
 ``flow/checks/top_floorplan.tcl`` passed on this placement: strip
 1950.53 x 69.66 um (28.0), channels of 5.13 um between neighbouring tiles, a
 center block of 948.19 um, 5,073 ports on the front-end edge and 175 on the
-adapter edge, and all 5,072 front-end port buffers in the band.
+adapter edge, all 5,072 front-end port buffers in the band, and an SLVT share
+of 7.1% (3,154 of 44,553 instances).

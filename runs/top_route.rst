@@ -273,7 +273,10 @@ placement parasitics in a session of the flow):
      - 912
 
 With the 15 ps margin the flow counted 7,885 endpoints: 2,134 scan inputs,
-5,177 other register inputs, 549 SRAM inputs and 25 tile inputs. Hold repair
+5,177 other register inputs, 549 SRAM inputs and 25 tile inputs. A trial
+with leaf clusters of at most 15 sinks within 30 um (``build/top_route_v1``)
+counted 8,238, so the size of the leaf clusters is not the cause; adding
+``-balance_levels`` changed nothing in either trial set. Hold repair
 stopped at the buffer limit (20% of the instances, RSZ-0060), so the tree
 stage does not end and global and detailed routing were not reached on this
 placement.

@@ -285,6 +285,27 @@ if {$visited != $scan_flops} {
   fail "the chains hold $visited of $scan_flops scan flops"
 }
 
+# SLVT share of the instances, taps, fill, decaps and macros aside
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set share [expr {$cells > 0 ? 100.0 * $slvt / $cells : 0.0}]
+puts [format "SLVT %d of %d instances, %.1f%%" $slvt $cells $share]
+if {$cells == 0} {
+  fail "no standard cells to judge the SLVT share"
+} elseif {$share > 35.0} {
+  fail [format "SLVT share %.1f%% is over 35%%" $share]
+}
+
 if {$failures > 0} {
   puts "tile floorplan: $failures failures"
   exit 1
