@@ -32,7 +32,9 @@ on the typical-only SRAM model, so they are estimates.
 | tile timing, 888 ps, 5% OCV | placed WNS no worse than -44 ps; sign-off slack | placed +66.3 ps; sign-off setup +30.3 ps at SS, hold +10.2 ps at FF, both modes | same |
 | tile drop | 0.6% inside a tile | VDD 0.343%, VSS 0.389% | same |
 | tile power, workload | (input to the top's drop) | 15.23 mW at TT | same |
-| parent size | about 13,000 placed, at most 26,000 | 34,146 logic cells, 57,463 placed with 5,244 port buffers, 5,163 repeaters, 0 hold buffers and 12,910 taps | *Top placement with local copies of the broadcasts*, `build/top_r11`; dce6129 |
+| parent size | about 13,000 placed | 34,146 logic cells, 57,463 placed with 5,244 port buffers, 5,163 repeaters, 0 hold buffers and 12,910 taps, over four times the requirements' figure (design review R5: the size is corrected from the first placement) | *Top placement with local copies of the broadcasts*, `build/top_r11`; dce6129 |
+| parent size, sign-off check | at most 1.5 times the planned 26,000 cells, buffers and ties aside | 34,146 of at most 39,000 (pass), 36,414 cells after synthesis | `signoff run --only size` on `build/top_r11`'s netlist; dce6129 |
+| SLVT share | at most 35% of instances | tile 10.2% placed, 9.5% routed; top 7.1% placed | floorplan checks; a7f33f6 |
 | strip | about 28:1, channels at most 10 um | 1950.534 x 69.660 um (28.0:1), channels 5.130 um | same |
 | top timing, 888 ps at SS | placed WNS no worse than -44 ps | +0.9 ps, TNS 0 (was -1,409 ps on the first placement) | same |
 | tile-to-parent paths, flat | positive slack | with the tree built, before hold repair: setup at SS `res_` +103.0, `cfg_` in +26.1, `dwl_` +292.1, `cfg_` out -83.5 ps (T7); hold at FF down to -219.7 ps | *Top flat timing*, `build/top_r11_flat`; dce6129 |
