@@ -276,7 +276,10 @@ With the 15 ps margin the flow counted 7,885 endpoints: 2,134 scan inputs,
 5,177 other register inputs, 549 SRAM inputs and 25 tile inputs. A trial
 with leaf clusters of at most 15 sinks within 30 um (``build/top_route_v1``)
 counted 8,238, so the size of the leaf clusters is not the cause; adding
-``-balance_levels`` changed nothing in either trial set. Hold repair
+``-balance_levels`` changed nothing in either trial set. A trial that left
+the clock gates on the macro tree (``build/top_route_v3``) was worse: 7,052
+hold endpoints below 0 at FF with 2,091 below -100 ps, and 1,231 setup
+endpoints failing at SS, so the gates' move onto the register tree stays. Hold repair
 stopped at the buffer limit (20% of the instances, RSZ-0060), so the tree
 stage does not end and global and detailed routing were not reached on this
 placement.
