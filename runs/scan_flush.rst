@@ -40,6 +40,14 @@ given ports only.
        core chains of 1,491, 1,491, 1,491 and 1,492 and its APB chain of 104;
        55 minutes in Icarus
 
-The top's flush was not run on a bad input of its own; its bench and the
-chain check are the tile's, which were seen to fail. It has not been run on
-the latest placement or on a routed top.
+   * - top ``3_place.odb`` of ``build/top_r11`` (RTL dce6129) with the routed
+       tile of ``build/tile``
+     - ``SCAN PASS``: the 32 tile chains as above, the parent's core chains of
+       1,644, 1,644, 1,644 and 1,645 and its APB chain of 104; 58 minutes
+   * - the same netlists, with the combined report one register short in
+       chain 33 (``build/scan_bad``)
+     - ``SCAN FAIL chain 33: delay 1644, inverted 0, the report holds 1643
+       registers``
+
+The last row is the top's flush seen failing on a bad input. It has not been
+run on a routed top, which does not exist yet.

@@ -44,7 +44,7 @@ on the typical-only SRAM model, so they are estimates.
 | bench | BENCH PASS, under 40 s | 10 runs pass, about 33 s | bench at both levels; 9f66867 |
 | mutants | 26 of 30 and 14 of 20 | top 30 of 30 and 18 of 20; tile 30 of 30 and 20 of 20 | `make -j5 ci` on a clean clone of 29554d3 (RTL dce6129) |
 | coverage | 90% of lines and branches | 98.4% of lines, 95.6% of branches | same |
-| scan flush | every chain | tile: 4 chains pass; top: 37 chains pass on the placed top of de52072 with the routed tile | *Scan flush* |
+| scan flush | every chain | tile: 4 chains pass; top: all 37 chains pass on the placed top with the routed tile | *Scan flush*, `build/top_r11`; dce6129 |
 
 ## Status
 
