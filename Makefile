@@ -148,7 +148,7 @@ top-place:
 ROUTE_MK := $(MAKE) -j1 --no-print-directory -f flow/top/route_flow.mk
 
 top: top-place
-	$(ROUTE_MK) seed cts route finish
+	$(ROUTE_MK) seed cts grt route finish gds
 
 # every level from a clean checkout to GDS, then sign-off and the project's
 # own scripts; a failing step does not stop the ones after it, and the

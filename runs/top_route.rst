@@ -324,6 +324,94 @@ overflow after 12 of its 30 extra iterations, in 13 minutes::
 The total wire length is 1,097,276 um. Hold buffers, which the tree stage
 would add, are not in this database.
 
+Clock trunk on the latest placement
+-----------------------------------
+
+The tree is now built in three parts on the same placement (RTL dce6129,
+``build/top_r11``), by ``flow/top/cts_trunk.tcl`` and
+``flow/top/cts_balance.tcl`` around the stock builder:
+
+- a binary trunk of ``BUFx16f`` along the strip, 72 buffers: from the middle
+  each level halves the stretch and runs to the middle of each half, with
+  repeaters at most 100 um apart, so every one of the 16 leaves (121.9 um
+  apart) is reached through the same wire lengths and the same buffers;
+- at each leaf, branches: the tile whose clock pin is nearest (8), each
+  clock gate with its clones (145), the ungated registers behind one head
+  buffer (16) and each SRAM (20), 189 in all. The stock builder builds only
+  below the branch heads (``clock_tree_synthesis -clk_nets``, 164 nets with
+  the gates' outputs and ``clk_apb``);
+- each branch has a ``BUFx12`` tap of its own beside a delay line of
+  ``BUFx16f`` at its leaf, and the tap hangs on the stage that brings the
+  branch nearest to one target at SS: its registers' mean, a tile's clock
+  pin plus its internal latency (187.4 ps, the largest
+  ``max_clock_tree_path`` of its slow view), or an SRAM's clock pin plus a
+  60 ps lead for its input hold.
+
+Trials in a scratch folder (``build/top_trunk``, the tree stage alone on the
+placement, a session per trial, figures before any repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branches on the line
+     - Worst balance error after the last round
+     - FF hold endpoints below 0 / -20 / -50 / -100 ps
+     - SS setup endpoints failing
+   * - directly, line of ``BUFx6f``
+     - 215.4 ps (6 rounds, not settling)
+     - 3,308 / 1,509 / 657 / 83
+     - 1,007
+   * - through ``BUFx12f`` taps, line of ``BUFx6f``
+     - 59.3 ps
+     - 1,782 / 852 / 107 / 1
+     - 234
+   * - through ``BUFx12`` taps, line of ``BUFx16f``
+     - 23.5 ps
+     - 1,324 / 150 / 25 / 0
+     - 118
+
+On the directly loaded line one stage net carried up to 18 branches and a
+slew of 142 ps, so that each move changed the delays of the others. A tap of
+small input (1.16 fF) on a strong line adds well under a picosecond to its
+stage. The builder's whole-strip tree on the same placement had 6,759 /
+5,131 / 2,530 / 912 (section above).
+
+In the flow (``make -f flow/top/route_flow.mk seed cts`` into
+``build/top_route``, ``NUM_CORES=6``, 29.4 minutes) the target came out at
+823.9 ps at SS, set by T3. The balance rounds left the 189 branches between
+-22.4 and +31.7 ps of it (10th to 90th percentile -8.3 to +23.6 ps,
+``reports/.../4_cts_balance.txt``), on stages 0 to 8 of their lines. Then:
+
+- ``repair_design``: 36 buffers on 8 nets, the clock gates' clones sharing
+  one enable across the strip;
+- setup repair: 108 failing endpoints before, 17 after, worst -84.2 ps at
+  ``clock_gate_1_12/ENA`` (RSZ-0062);
+- hold endpoints under the 15 ps margin before repair (FLW-0026): 1,943 scan
+  inputs, 558 other register inputs, 922 SRAM inputs, 1,826 tile inputs;
+- hold repair: 7,535 buffers (+0.7% area), worst hold +10.1 ps, WNS -84.3 ps
+  and TNS -563.5 ps at the end of the stage (flow's own report, placement
+  parasitics with the clock wires on M5).
+
+Global route of this tree (``make ... grt``, 14 threads) ended with no
+overflow after 16 of its 30 extra iterations, 1,099,042 um of wire.
+
+SRAM pins and the M4 tracks
+---------------------------
+
+The first detailed route of the top (the scratch global route of the
+builder's tree, ``build/top_route_grt``) stopped in its first iteration::
+
+   [ERROR DRT-0255] Maze Route cannot find path of net u_bank_7.sram_rdata\[14\] in worker of routeBox ( 790020 15960 ) ( 794010 19950 ).
+
+on 15 nets of banks 0, 3 and 7, each an SRAM pin. The SRAMs' signal pins are
+0.024 um squares on M4 at the macro's edge, on a 0.048 um pitch from its
+origin, and with the SRAMs at y = 13.770 um the pins' centres lay 6 nm off
+the M4 tracks (from 12 nm, pitch 48 nm). ``flow/top/m4_tracks.tcl``, called
+before global route, lays the M4 tracks through the pins' centres (from
+6 nm); no other pin of the parent is on M4. With it the same database
+passed the first 40% of the first iteration without that error; the run was
+stopped there to give the threads to the trunk's route.
+
 Open
 ----
 

@@ -70,6 +70,27 @@ foreach gate [$block getInsts] {
   }
   utl::info FLW 25 "[$gate getName]: [llength $keys] stretches of the strip, [expr {[llength $keys] - 1}] clones."
 }
-if {$clones > 0} {
-  log_cmd detailed_placement
+
+# the trunk, its branches, and the nets that the tree builder builds below
+source [file join [file dirname [info script]] cts_trunk.tcl]
+set tile_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set tile_top [expr {max($tile_top, [[$inst getBBox] yMax])}]
+  }
 }
+set units [$block getDbUnitsPerMicron]
+set trunk_y [expr {($tile_top + [[$block getDieArea] yMax]) / 2.0 / $units}]
+set tree_nets [trunk::build clk_core $trunk_y]
+foreach gate [$block getInsts] {
+  if {[string match ICG* [[$gate getMaster] getName]]} {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    if {$gated_net ne "NULL"} {
+      lappend tree_nets [$gated_net getName]
+    }
+  }
+}
+lappend tree_nets clk_apb
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "]]]
+utl::info FLW 43 "The tree builder builds below [llength $tree_nets] nets."
+log_cmd detailed_placement

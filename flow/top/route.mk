@@ -5,21 +5,20 @@ export TILE_GDS ?= $(TILE_VIEWS)/6_final.gds
 export ADDITIONAL_GDS = $(TILE_GDS)
 
 # clock tree
-# The tree builder puts the SRAMs, the tiles and the clock gates on its
-# macro tree, which it balances by the tiles' internal latency, and the
-# registers on a tree of their own. The SRAMs' clock pins are taken off the
-# net before the tree is built and hung on the register tree after it, and
-# each clock gate moves to the register tree's net that lines its registers
-# up with the ungated ones.
+# A binary trunk along the strip, built by script, with 16 leaves reached
+# through the same wires and buffers; below each leaf, branches (a tile,
+# a clock gate, the ungated registers behind a head buffer, an SRAM) on a
+# delay line that balances them at the slow corner (cts_trunk.tcl,
+# cts_balance.tcl). The tree builder builds only below the branch heads.
+# The SRAMs' clock pins are off the net until the branches are balanced.
 export PRE_CTS_TCL = $(TOP_DIR)/cts_pre.tcl
 export CTS_CLOCK_LAYER = M5
 
-# Trials of the tree alone on one placement (build/cts_exp): larger buffers
-# 100 um apart took the registers' median arrival at SS from 894 to 796 ps,
-# and buffer sites not kept off the macros (legalized after) put the middle
-# 80% of the registers within 76 ps instead of 98 and left 1,573 hold misses
-# at FF before repair instead of 1,970, both with the tiles' clock pins off
-# the net.
+# The tree builder's settings below the branch heads come from trials of
+# the builder's own tree of the whole strip on one placement (build/cts_exp):
+# larger buffers 100 um apart, placed without keeping off the macros and
+# legalized after. The trunk script adds -clk_nets with the branch heads'
+# nets, the clock gates' outputs and clk_apb.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_obstruction_aware \
   -distance_between_buffers 100 \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}

@@ -61,3 +61,7 @@ foreach inst [$block getInsts] {
 }
 log_cmd detailed_placement
 utl::info FLW 31 "Placement violations [check_placement -verbose]."
+
+# M4 tracks through the SRAMs' pins
+source [file join [file dirname [info script]] m4_tracks.tcl]
+m4_tracks_on_sram_pins
