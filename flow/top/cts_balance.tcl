@@ -293,3 +293,76 @@ proc balance::report {path} {
   }
   close $file
 }
+
+# Useful skew on the clock gates' branches. A gate whose enable or whose
+# registers' inputs miss setup, while every path that its registers launch
+# has slack to spare, is hung on a later stage of its line: the gate's clock
+# pin and its registers then arrive later, which gives the enable and the
+# inputs that much more time and takes it from the launched paths. The shift
+# keeps the launched paths at least margin ps positive and is at most
+# max_stages stages. Hold at the inputs loses the same, and is repaired
+# after. Read with the constraints of the balanced tree.
+proc balance::pin_slack {iterm} {
+  set value [get_property [balance::sta_pin $iterm] slack_max]
+  if {$value eq "" || [string is alpha $value]} {
+    return 1e9
+  }
+  return $value
+}
+
+proc balance::skew {margin max_stages} {
+  variable stage
+  variable lines
+  set block [ord::get_db_block]
+  set count [expr {[llength $trunk::branches] / 4}]
+  # each line's stage delay, read off the line
+  set steps [dict create]
+  dict for {leaf nets} $lines {
+    if {[llength $nets] > 2} {
+      set first [balance::late [balance::driver_pin [lindex $nets 1]]]
+      set last [balance::late [balance::driver_pin [lindex $nets end]]]
+      dict set steps $leaf [expr {max(5.0, ($last - $first) / ([llength $nets] - 2))}]
+    } else {
+      dict set steps $leaf 12.0
+    }
+  }
+  set shifted 0
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [lrange $trunk::branches [expr {4 * $index}] [expr {4 * $index + 3}]] kind name pin leaf
+    if {$kind ne "gate"} {
+      continue
+    }
+    set gate [$block findInst $name]
+    set capture [balance::pin_slack [$gate findITerm ENA]]
+    set launch 1e9
+    foreach clock_pin [balance::registers_below [[$gate findITerm GCLK] getNet]] {
+      foreach term [[$clock_pin getInst] getITerms] {
+        if {$term eq $clock_pin || [$term getNet] eq "NULL" || [[$term getNet] getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[$term isOutputSignal]} {
+          set launch [expr {min($launch, [balance::pin_slack $term])}]
+        } elseif {[$term isInputSignal]} {
+          set capture [expr {min($capture, [balance::pin_slack $term])}]
+        }
+      }
+    }
+    if {$capture >= 0 || $launch <= $margin} {
+      continue
+    }
+    set step [dict get $steps $leaf]
+    set wanted [expr {int(ceil(-$capture / $step))}]
+    set allowed [expr {int(floor(($launch - $margin) / $step))}]
+    set shift [expr {min($wanted, $allowed, $max_stages)}]
+    if {$shift <= 0} {
+      continue
+    }
+    dict set stage $index [expr {[dict get $stage $index] + $shift}]
+    balance::hang $index
+    incr shifted
+    utl::info FLW 57 [format "Skew: gate %s on leaf %d later by %d stages (%.1f ps), input slack %.1f ps, launch slack %.1f ps." \
+      $name $leaf $shift [expr {$shift * $step}] $capture $launch]
+  }
+  utl::info FLW 58 "Skew: $shifted clock gate branches moved later."
+  estimate_parasitics -placement
+}

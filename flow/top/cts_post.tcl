@@ -15,6 +15,18 @@ read_sdc $::env(TIMING_SDC)
 log_cmd estimate_parasitics -placement
 repair_design_helper
 log_cmd estimate_parasitics -placement
+
+# useful skew on the clock gates' branches whose enable or inputs miss
+# (cts_balance.tcl), then the budgets again
+if {[info exists ::env(CTS_PRESKEW_ODB)]} {
+  write_db $::env(CTS_PRESKEW_ODB)
+}
+if {$::env(CTS_SKEW_STAGES) > 0} {
+  balance::skew $::env(CTS_SKEW_MARGIN) $::env(CTS_SKEW_STAGES)
+  balance::report $::env(REPORTS_DIR)/4_cts_skew.txt
+  read_sdc $::env(TIMING_SDC)
+  log_cmd estimate_parasitics -placement
+}
 repair_timing_helper -setup
 
 # endpoints under the hold margin before repair, by kind

@@ -29,6 +29,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/cts_post.tcl
 export TIMING_SDC = $(TOP_SDC)
 export HOLD_SLACK_MARGIN = 15
+# Useful skew: a clock gate whose enable or inputs miss setup is hung up to
+# this many line stages later, where the paths that its registers launch
+# keep this margin (ps)
+export CTS_SKEW_STAGES ?= 8
+export CTS_SKEW_MARGIN ?= 60
 export TNS_END_PERCENT = 100
 
 # global route, with the tiles on the parent's track phase

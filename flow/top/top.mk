@@ -77,10 +77,14 @@ flat: check-views
 	  TOP_NETLIST=$(FLAT)/ltm_top.v TOP_SPEF=$(FLAT)/ltm_top.spef REPORT=$(FLAT)/inner_edge_ss.txt \
 	  sta -no_init -exit flow/timing/flat.tcl > $(FLAT)/flat.log
 
-# layout picture of the placed strip, folded into four rows (runs/top_placed.png)
+# layout picture of the strip, folded into four rows: the placement by
+# default (runs/top_placed.png), the routed top with
+# PICTURE_DB=build/top_route/results/asap7/ltm_top/base/6_final.odb PICTURE_NAME=top_routed
+PICTURE_DB ?= $(TOP_RESULTS)/3_place.odb
+PICTURE_NAME ?= top_placed
 picture:
-	DATABASE=$(TOP_RESULTS)/3_place.odb IMAGE=$(TOP_WORK)/picture QT_QPA_PLATFORM=offscreen \
+	DATABASE=$(PICTURE_DB) IMAGE=$(TOP_WORK)/picture QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -no_splash -exit flow/top/picture.tcl
 	convert $(TOP_WORK)/picture_1.png $(TOP_WORK)/picture_2.png $(TOP_WORK)/picture_3.png \
 	  $(TOP_WORK)/picture_4.png -background black -splice 0x6 -append -resize 975x -colors 64 \
-	  $(TOP_WORK)/top_placed.png
+	  $(TOP_WORK)/$(PICTURE_NAME).png
