@@ -147,8 +147,12 @@ top-place:
 # the top from placement to GDS (flow/top/route_flow.mk)
 ROUTE_MK := $(MAKE) -j1 --no-print-directory -f flow/top/route_flow.mk
 
+# The tree stage runs on 6 threads, routing on ROUTE_CORES: detailed
+# routing repeats exactly only at the same thread count.
+ROUTE_CORES ?= 14
 top: top-place
-	$(ROUTE_MK) seed cts grt route finish gds
+	$(ROUTE_MK) seed cts NUM_CORES=6
+	$(ROUTE_MK) grt route finish gds NUM_CORES=$(ROUTE_CORES)
 
 # every level from a clean checkout to GDS, then sign-off and the project's
 # own scripts; a failing step does not stop the ones after it, and the

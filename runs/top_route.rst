@@ -412,6 +412,156 @@ before global route, lays the M4 tracks through the pins' centres (from
 passed the first 40% of the first iteration without that error; the run was
 stopped there to give the threads to the trunk's route.
 
+Useful skew at the clock gates
+------------------------------
+
+On the trunk's tree the worst setup misses after repair were enables of
+clock gates far from the center: ``clock_gate_1`` gates the dwell
+registers' copies next to each tile (``dwl_mode``, ``dwl_phase``,
+``dwl_offset``), and its clones at the strip's ends take their enable from
+the scheduler in the center. A gate's clock pin is balanced so that its
+registers arrive at the target, so its enable has the gate's own delay less
+than a register's input. The paths that those registers launch into the
+tiles had over 500 ps to spare.
+
+``balance::skew`` (``flow/top/cts_balance.tcl``, run by
+``flow/top/cts_post.tcl`` after ``repair_design`` and before setup repair)
+moves such a gate's tap to a later stage of its leaf's line: for each gate
+whose enable or whose registers' inputs miss setup, by the stages that
+cover the miss, at most ``CTS_SKEW_STAGES`` (8), and only as far as the
+paths its registers launch keep ``CTS_SKEW_MARGIN`` (60 ps). The SDC is read
+again after it. Hold at the moved registers' inputs loses the same and is
+left to hold repair.
+
+The tree stage was run again from a clean checkout on a new machine
+(commit e660132: ``make tile``, ``make tile-views``, ``make top-place``,
+then ``make -f flow/top/route_flow.mk seed cts`` into ``build/top_route``,
+``NUM_CORES=6``, 24.7 minutes). Tile and placement came out as before (tile
+setup slack +30.26 ps in its final report; top 57,463 placed, WNS +0.9 ps),
+and the balance as before (target 823.9 ps, branches -22.4 to +31.7 ps).
+Six gate branches moved (``FLW-0057``)::
+
+   clock_gate_1_12  leaf 15  8 stages  160.4 ps  input slack -232.2 ps  launch +541.5 ps
+   clock_gate_1_11  leaf 13  7 stages  139.6 ps  input slack -132.6 ps  launch +604.6 ps
+   clock_gate_1_10  leaf 12  2 stages   40.7 ps  input slack  -23.1 ps  launch +584.1 ps
+   clock_gate_72    leaf  7  5 stages  119.2 ps  input slack -118.6 ps  launch +537.8 ps
+   clock_gate_23    leaf  7  4 stages   95.3 ps  input slack  -73.2 ps  launch +658.8 ps
+   clock_gate_1     leaf  1  3 stages   59.8 ps  input slack  -59.0 ps  launch +509.6 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage (flow's report, placement parasitics)
+     - without skew (previous session)
+     - with skew
+   * - setup endpoints failing before repair
+     - 108
+     - 75
+   * - after setup repair
+     - 17, worst -84.2 ps
+     - 7, worst -55.5 ps
+   * - hold endpoints under 15 ps before repair
+     - 1,943 scan, 558 other, 922 SRAM, 1,826 tile
+     - 1,904 scan, 593 other, 922 SRAM, 1,605 tile
+   * - hold buffers
+     - 7,535
+     - 7,572
+   * - end of stage
+     - WNS -84.3 ps, TNS -563.5 ps, hold +10.1 ps
+     - WNS -58.1 ps, TNS -336.3 ps, hold +10.1 ps
+
+The seven endpoints left all start at ``u_bank_18.state[3]`` (bank 18, right
+of the center) and end at registers left of it: ``u_csr.sweep_done``
+(-58.1 ps), ``single_start``, ``ad_busy``, ``train_start`` (-55.9 to
+-57.3 ps), ``clear_start``, ``sweep_start`` (-44.7, -45.5 ps) and
+``command_rdata[0]`` (-12.5 ps), with ``dwl_start[7]`` at -5.7 ps from the
+scheduler. The path is the OR of the twenty banks' ``clear_busy`` into the
+command decode's ``busy``: 793 ps of data, of which about 170 ps is wire
+delay on two segments whose slew reaches 216 and 296 ps, and the two ends
+share only the trunk's first two buffers (clock reconvergence 9.7 ps). The
+figures come from a scratch report on the stage's database with the clock
+wires on M5 (``build/top_route/logs/.../scratch_cts_paths.log``).
+
+Global route of the skewed tree: layers and timing
+--------------------------------------------------
+
+The flow's global route of that tree (``make -f flow/top/route_flow.mk grt``,
+``build/top_route``, 14 threads, 17.4 minutes) ended with no overflow after
+15 extra iterations, 1,103,173 um of wire. Timed on the route's parasitics
+(``estimate_parasitics -global_routing``, scratch report
+``scratch_grt_paths.log``), it was far from what the tree stage had read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - wire (um)
+     - M2 / M6 demand
+   * - stock layer choice, clock from M4 (``build/top_route``)
+     - -336.0
+     - -34,207.5
+     - -84.0
+     - 1,103,173
+     - 468,413 / 450,934
+   * - layers by resistance (``-resistance_aware``), clock from M5
+       (``build/top_grt2``)
+     - -65.1
+     - -3,870.7
+     - +7.6
+     - 1,055,876
+     - 418,020 / 510,114
+
+On the first route the worst path (``sign_word[65]`` to
+``u_collect.g_tile[2].pair_sum[16]``) ended in a 200 um net from one
+``BUFx24`` to one register that lay mostly on M2 (44 of its 105 guides):
+200 ps of wire delay and a slew of 601 ps at the register, over the
+library's limit. Its launch clock arrived 158 ps after its capture clock:
+the branches had been balanced on estimated clock wires, and on the route
+one trunk stage took 99.5 ps where the tree stage had read about 35 for each. Both runs
+ended with no overflow. ``flow/top/route.mk`` now sets
+``ENABLE_RESISTANCE_AWARE = 1`` and ``MIN_CLK_ROUTING_LAYER = M5``.
+
+On the second route the branches' arrivals (registers' mean, a tile's pin
+plus 187.4 ps, an SRAM's pin plus 60 ps, less the useful skew given in the
+tree stage) spread from 728.7 to 818.5 ps at SS, where the tree stage had
+left them within -22.4 and +31.7 ps of one target. The first detailed route
+(below) was started on the first global route before these figures were
+read.
+
+Balance after global route (trial, off)
+---------------------------------------
+
+``flow/top/route_post_global.tcl`` (``POST_GLOBAL_ROUTE_TCL`` with
+``GRT_BALANCE=1``) reads the tree back from the database (taps, delay
+lines and branch heads, by the names that ``cts_balance.tcl`` gives them)
+and moves each tap along its existing line to the stage that brings its
+branch to the target on the route's parasitics (``flow/top/grt_balance.tcl``),
+keeping the useful skew of the tree stage as each moved gate's offset and
+routing the moved taps' inputs again incrementally. No buffer is added: a
+branch that would need a stage past its line's end stays there and is
+counted. Then it was to repair on the route's parasitics.
+
+On the second global route (``build/top_grt3``, 3 threads beside the
+detailed route, 41.8 minutes) the target came out at 818.5 ps, set by
+``clock_gate_80``, and the rounds did not settle::
+
+   Rebalance round 0: worst error 89.8 ps before it, 157 branches to move, 4 held at a line's end.
+   Rebalance round 1: worst error 55.4 ps before it, 62 branches to move, 5 held at a line's end.
+   Rebalance round 2: worst error 49.6 ps before it, 36 branches to move, 4 held at a line's end.
+   Rebalance round 3: worst error 50.1 ps before it, 40 branches to move, 4 held at a line's end.
+
+After the last round the branches lay between -86.9 and 0 ps of the latest
+(median -32.7 ps, ``5_grt_balance.txt``), no closer than before, and the
+route's parasitics read WNS -154.8 ps, TNS -10.7 ns and hold -28.9 ps, worse
+than without it. Its repair then stopped at once with ``[ERROR EST-0104]
+inconsistent parasitics state``. Why the moves did not bring the branches
+together was not found. The trial is off, and the flow's own incremental
+repair on the global route's parasitics is on instead
+(``SKIP_INCREMENTAL_REPAIR = 0``).
+
 Open
 ----
 

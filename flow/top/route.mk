@@ -39,10 +39,26 @@ export TNS_END_PERCENT = 100
 # global route, with the tiles on the parent's track phase
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route_pre_global.tcl
 
-# Setup repair at global route is left out. The worst paths (over 1 ns
-# short) cross the center block twice in a cycle and no repair closes them,
-# while a repair of the full set takes longer than the route itself.
-export SKIP_INCREMENTAL_REPAIR = 1
+# On the first global route of the strip the long nets lay on M2 and M3 and
+# the clock's on M4 with detours: the route's parasitics gave WNS -336 ps,
+# TNS -34.2 ns and hold -84 ps where the tree stage had read -58, -0.34 ns
+# and +10. Layers chosen by resistance, and the clock from M5 up, gave
+# -65 ps, -3.9 ns and +7.6 ps on the same tree.
+export ENABLE_RESISTANCE_AWARE = 1
+export MIN_CLK_ROUTING_LAYER = M5
+
+# A balance of the branches again on the route's parasitics, then repair
+# (route_post_global.tcl), was tried with GRT_BALANCE=1 and is off: its
+# rounds did not settle (worst error 90, 55, 50, 50 ps), the slack after it
+# was worse than before it, and its repair stopped with EST-0104.
+ifeq ($(GRT_BALANCE),1)
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route_post_global.tcl
+export GRT_BALANCE_ROUNDS ?= 4
+export GRT_REPAIR ?= 1
+endif
+
+# repair of slew, load, setup and hold on the global route's parasitics
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # finishing
 # M8 and M9 carry no resistance in the platform, which stops the final

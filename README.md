@@ -49,29 +49,39 @@ on the typical-only SRAM model, so they are estimates.
 ## Status
 
 The tile is signed off (SIGNOFF PASS). The top is placed at full size within
-its timing target, but its clock tree, routing and sign-off are open.
+its timing target and has its clock tree; its detailed route, GDS and whole
+sign-off are open.
 
 The RTL is frozen at commit dce6129. After the freeze an RTL change needs a
 reason from a report, a review or a failing test. The outlines that 58% tile
 utilization set are a tile of 121.446 x 60.480 um and a strip of
 1950.534 x 69.660 um.
 
+- Rebuild: on a new machine, `make tile`, `make tile-views` and
+  `make top-place` from a clean checkout gave the same tile (setup slack
+  +30.26 ps in its final report, SIGNOFF PASS again with the same figures)
+  and the same placement (57,463 placed, WNS +0.9 ps) as the runs that the
+  table names.
 - Top timing: the first placement missed by 1.4 ns on paths that crossed the
   center block in one cycle. The `cfg_` bus has a corridor register each
   way, each tile's part of the gradient controller works from registered
   copies of the broadcasts, the sign words reach the center through two
   registers, and the copies are kept from being merged by synthesis. The
   placed WNS is now +0.9 ps at SS.
-- Top clock tree: the tree is built on the latest placement, but hold
-  repair after it stops at the buffer limit, with 6,759 endpoints under 0 ps
-  at FF. The tree is balanced at SS, and its branches differ in how much of
-  their delay lies in wire, so they drift apart at FF by up to about 300 ps.
-  A trunk built by script with matched taps is the next step (*Top clock
-  tree and routing*).
-- Top routing: the 49 global-route overflow of the first placement came
-  from M6 blockages in the tile's abstract, which the router copies onto M7.
-  Without them a global route of that tree ended with no overflow. The top
-  has not been routed in the flow since, and has no GDS or whole sign-off.
+- Top clock tree: a binary trunk built by script, each branch on a delay
+  line at its leaf, balanced at SS, and useful skew at the clock gates whose
+  enables miss (*Top clock tree and routing*). The tree stage ends at
+  WNS -58.1 ps, TNS -336 ps and hold +10.1 ps on placement parasitics, with
+  seven endpoints failing, all on the OR of the banks' busy flags into the
+  command decode.
+- Top routing: global route has no overflow. On its parasitics the stock
+  layer choice put long nets on M2 and read WNS -336 ps, TNS -34.2 ns and
+  hold -84 ps; layers chosen by resistance with the clock from M5 up read
+  -65 ps, -3.9 ns and +7.6 ps on the same tree. The flow now does that and
+  repairs on the route's parasitics. Balancing the branches again after
+  global route was tried and is off (its rounds did not settle). The top
+  has no detailed route, GDS or whole sign-off yet; one detailed route
+  takes about three hours on 14 threads.
 - Static IR: the early estimate on the latest placement, with the tiles at
   their sign-off power, is within the top's 1.8% share at every tile and
   SRAM. Sign-off's own IR needs the routed top.
@@ -113,7 +123,7 @@ on every level. Other targets:
 | `make mutants` | `signoff run --only mutants` at both levels |
 | `make tile-place`, `make tile` | the tile's flow through placement, or to GDS |
 | `make scan-tile`, `make scan-top` | scan flush through every chain of a level's netlist (Icarus) |
-| `make top-place`, `make top` | the top's flow through placement, or to GDS (the top's tree stage does not end yet) |
+| `make top-place`, `make top` | the top's flow through placement, or to GDS (routing on `ROUTE_CORES`, 14 threads; detailed routing alone takes about three hours) |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the project's own scripts |
 
 A stage is redone when the content of its inputs changes. Results go under
