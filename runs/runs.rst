@@ -96,3 +96,58 @@ placement parasitics and ideal clocks.
      - --
      - 57,463 placed, 1950.534 x 69.660 um
      - *Top placement with local copies of the broadcasts*
+   * - top ``build/top_route``, trunk and useful skew
+     - ``ltm_top``
+     - dce6129 (flow e660132)
+     - clock tree
+     - -58.1
+     - -336
+     - +10.1 (SS and FF, placement parasitics)
+     - --
+     - --
+     - 7,572 hold buffers
+     - *Top clock tree and routing*
+   * - top ``build/top_route``, stock layers
+     - ``ltm_top``
+     - dce6129 (flow e660132)
+     - global route
+     - -336.0
+     - -34,208
+     - -84.0
+     - 0
+     - --
+     - 1,103,173 um
+     - *Top clock tree and routing*
+   * - top ``build/top_grt2``, layers by resistance, clock from M5
+     - ``ltm_top``
+     - dce6129 (flow eb05e7a)
+     - global route, no repair
+     - -65.1
+     - -3,871
+     - +7.6
+     - 0
+     - --
+     - 1,055,876 um
+     - *Top clock tree and routing*
+   * - top ``build/top_grt4``, layers by resistance, repair
+     - ``ltm_top``
+     - dce6129 (flow eb05e7a)
+     - global route, repaired
+     - -7.3
+     - -11
+     - +15.0
+     - 0
+     - --
+     - 1,055,876 um before repair; 475 buffers added
+     - *Top clock tree and routing*
+   * - top ``build/top_route``, stock layers
+     - ``ltm_top``
+     - dce6129 (flow e660132)
+     - detailed route, stopped in iteration 7
+     - --
+     - --
+     - --
+     - --
+     - 461 (iteration 6)
+     - --
+     - *Top clock tree and routing*

@@ -562,13 +562,96 @@ together was not found. The trial is off, and the flow's own incremental
 repair on the global route's parasitics is on instead
 (``SKIP_INCREMENTAL_REPAIR = 0``).
 
+Global route with repair
+------------------------
+
+With the trial off and the flow's incremental repair on
+(``make -f flow/top/route_flow.mk grt ROUTE_WORK=build/top_grt4``, flow
+eb05e7a, 3 threads beside the detailed route, 59.1 minutes), the stage
+routed with layers by resistance and the clock from M5 as in
+``build/top_grt2`` (0 overflow, 1,055,876 um), then repaired on its
+parasitics:
+
+- ``repair_design``: 212 slew violations, 291 buffers on 200 nets,
+  31 cells resized (747 s);
+- setup: 181 failing endpoints before, 1 after (worst -11.7 ps), 192 cells
+  resized and 7 buffers;
+- hold: 186 endpoints under the 15 ps margin, 184 buffers, worst +15.0 ps.
+
+Timed again on the stage's database (scratch report
+``scratch_grt_paths.log``, both corners loaded): WNS -7.3 ps, TNS -11.0 ps,
+two endpoints (``u_tile_1/cfg_rdata[14]`` to ``cfg_return_data[30]`` and
+``u_tile_6/cfg_rdata[15]`` to ``cfg_return_data[111]``), hold +15.0 ps.
+This is the global route to take into detailed routing once the edge pins
+are clear of the grid (next section).
+
+First detailed route: pins against the power grid
+-------------------------------------------------
+
+The first global route (stock layers, ``build/top_route``) went on to
+detailed routing (14 threads) before its timing had been read; it was
+stopped in its seventh iteration, once the violations had stopped falling
+and their cause was known. Violations after each iteration, and its time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Violations
+     - 24,253
+     - 3,667
+     - 2,590
+     - 540
+     - 478
+     - 466
+     - 461
+   * - Minutes
+     - 51.2
+     - 61.3
+     - 22.0
+     - 14.1
+     - 6.1
+     - 4.0
+     - 2.9
+
+The router's report after iteration 5 (``5_route_drc.rpt-5.rpt``) holds 466
+violations, of which 423 lie at the bottom edge on M3 (279 metal spacing,
+140 end-of-line keep-out, 4 end-of-line spacing) between a front-end pin
+(``fe_rx_data``, ``fe_rx_mon``) and ``VSS``, and 21 at the top edge on M5
+(11 shorts, 5 spacing, 5 end-of-line keep-out) between an adapter-edge pin
+(``scan_out``, ``apb_*``) and a supply stripe; 22 are elsewhere. The
+front-end pins are 0.018 x 0.2 um on M3 at y = 0, each straight below its
+tile pin, and the grid connects the M2 rails to the M5 stripes
+(``add_pdn_connect -layers {M2 M5}``), with an M3 landing at every crossing;
+on the bottom rail (``VSS``, y = 0) these landings lie every 2.7 um among
+the pins: for example, the violation between ``fe_rx_mon[341]`` and
+``VSS`` lies at x = 264.86 um, y = 0.24 um, beside the M5 stripe pair that
+starts at x = 264.9 um (0.3 um plus 98 pitches of 2.7 um). The adapter-edge pins are on M5 at the
+top edge, and some of them overlap or come near an M5 stripe. Neither pins
+nor stripes move in detailed routing, so these violations stay. M3 metal spacing was also the class that stayed in the earlier detailed
+route of the same placement (671 after its iteration 2).
+
+Next: keep the grid's M3 landings on the bottom rail, and the M5 stripes'
+top ends, clear of the pins (in ``flow/top/pdn_post.tcl``, or by placing the
+pins off the stripes' x in ``flow/top/pins.tcl``), then route again from the
+global route with layers by resistance and its repair (``build/top_grt4``,
+section above).
+
 Open
 ----
 
-- The top's clock tree: its branches must have the same make-up of wire and
-  buffers at every depth, so that a balance at SS holds at FF. The next step
-  is a trunk built by script, buffers at equal spacing along the corridor
-  with the tiles, SRAMs and clock gates hung at matched taps, and the tree
-  builder used only below the taps (``clock_tree_synthesis -clk_nets``).
-- Global and detailed routing, fill, GDS, the whole sign-off, sign-off IR
-  and flat timing of the routed top.
+- The pins at both long edges against the power grid (section above): the
+  detailed route cannot end clean until the grid's M3 landings and M5
+  stripes keep clear of them.
+- Detailed routing, fill, GDS, the whole sign-off, sign-off IR and flat
+  timing of the routed top.
+- Balancing the clock branches again after global route did not converge
+  (trial above); the skew that the route adds to the tree is left to the
+  repair at global route.

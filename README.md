@@ -37,6 +37,9 @@ on the typical-only SRAM model, so they are estimates.
 | SLVT share | at most 35% of instances | tile 10.2% placed, 9.5% routed; top 7.1% placed | floorplan checks; a7f33f6 |
 | strip | about 28:1, channels at most 10 um | 1950.534 x 69.660 um (28.0:1), channels 5.130 um | same |
 | top timing, 888 ps at SS | placed WNS no worse than -44 ps | +0.9 ps, TNS 0 (was -1,409 ps on the first placement) | same |
+| top clock tree, 888 ps at SS | sign-off slack (the tree stage's own figures are estimates) | tree stage: WNS -58.1 ps, TNS -336 ps, hold +10.1 ps, 7,572 hold buffers; branches within -22.4 and +31.7 ps of the 823.9 ps target before useful skew | *Top clock tree and routing*, `build/top_route`; flow e660132 |
+| top global route | no overflow (R9) | 0 overflow, 1,055,876 um; on its parasitics WNS -65.1 ps, TNS -3,871 ps, hold +7.6 ps before repair, and -7.3 ps, -11.0 ps, +15.0 ps after the flow's repair (475 buffers) | same, `build/top_grt2` and `build/top_grt4`; flow eb05e7a |
+| top detailed route | no violations | not reached: a route of the earlier global route stopped in iteration 7 at 461 violations; of the 466 in its iteration-5 report, 423 lie between the bottom edge's M3 pins and the grid's M3 landings | same, `build/top_route` |
 | tile-to-parent paths, flat | positive slack | with the tree built, before hold repair: setup at SS `res_` +103.0, `cfg_` in +26.1, `dwl_` +292.1, `cfg_` out -83.5 ps (T7); hold at FF down to -219.7 ps | *Top flat timing*, `build/top_r11_flat`; dce6129 |
 | static IR, top share | 1.8% per rail at the workload's power | early estimate: worst tile 1.265% (T2, VSS), worst SRAM 1.126% (bank 19, VSS); sign-off IR not run | *Top early static IR drop*, `build/top_r11`; dce6129 |
 | absorption | at most 96 cycles | 27 cycles | bench, workload run; dce6129 |
@@ -78,10 +81,15 @@ utilization set are a tile of 121.446 x 60.480 um and a strip of
   layer choice put long nets on M2 and read WNS -336 ps, TNS -34.2 ns and
   hold -84 ps; layers chosen by resistance with the clock from M5 up read
   -65 ps, -3.9 ns and +7.6 ps on the same tree. The flow now does that and
-  repairs on the route's parasitics. Balancing the branches again after
+  repairs on the route's parasitics, after which they read -7.3 ps, -11 ps
+  and +15.0 ps. Balancing the branches again after
   global route was tried and is off (its rounds did not settle). The top
-  has no detailed route, GDS or whole sign-off yet; one detailed route
-  takes about three hours on 14 threads.
+  has no detailed route, GDS or whole sign-off yet. A detailed route of the
+  earlier global route stopped at 461 violations: the front-end pins on M3
+  at the bottom edge sit among the grid's M3 via landings on the bottom
+  rail, and some adapter pins on M5 at the top edge touch supply stripes.
+  The grid has to keep clear of them before the next route, which takes
+  about three hours on 14 threads.
 - Static IR: the early estimate on the latest placement, with the tiles at
   their sign-off power, is within the top's 1.8% share at every tile and
   SRAM. Sign-off's own IR needs the routed top.
