@@ -629,16 +629,20 @@ violations, of which 423 lie at the bottom edge on M3 (279 metal spacing,
 (``scan_out``, ``apb_*``) and a supply stripe; 22 are elsewhere. The
 front-end pins are 0.018 x 0.2 um on M3 at y = 0, each straight below its
 tile pin, and the grid connects the M2 rails to the M5 stripes
-(``add_pdn_connect -layers {M2 M5}``), with an M3 landing at every crossing;
-on the bottom rail (``VSS``, y = 0) these landings lie every 2.7 um among
-the pins: for example, the violation between ``fe_rx_mon[341]`` and
-``VSS`` lies at x = 264.86 um, y = 0.24 um, beside the M5 stripe pair that
-starts at x = 264.9 um (0.3 um plus 98 pitches of 2.7 um). The adapter-edge pins are on M5 at the
-top edge, and some of them overlap or come near an M5 stripe. Neither pins
-nor stripes move in detailed routing, so these violations stay. M3 metal spacing was also the class that stayed in the earlier detailed
-route of the same placement (671 after its iteration 2).
+(``add_pdn_connect -layers {M2 M5}``), with an M3 landing at every crossing.
+Of the 423, 344 lie between y = 0.239 and 0.253 um and 78 between 0.253
+and 0.287 um: between the router's shapes on the pins, which reach
+y = 0.239 um, and the landings on the ``VSS`` rail of the first row's top
+edge (y = 0.27 um), every 2.7 um along the edge. For example, the violation
+between ``fe_rx_mon[341]`` and ``VSS`` lies at x = 264.86 um, beside the M5
+stripe pair that starts at x = 264.9 um (0.3 um plus 98 pitches of 2.7 um).
+The adapter-edge pins are on M5 at the top edge, and some of them overlap
+or come near an M5 stripe. Neither pins nor the grid move in detailed
+routing, so these violations stay. M3 metal spacing was also the class that
+stayed in the earlier detailed route of the same placement (671 after its
+iteration 2).
 
-Next: keep the grid's M3 landings on the bottom rail, and the M5 stripes'
+Next: keep the grid's M3 landings on the lowest rails, and the M5 stripes'
 top ends, clear of the pins (in ``flow/top/pdn_post.tcl``, or by placing the
 pins off the stripes' x in ``flow/top/pins.tcl``), then route again from the
 global route with layers by resistance and its repair (``build/top_grt4``,

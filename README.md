@@ -86,8 +86,9 @@ utilization set are a tile of 121.446 x 60.480 um and a strip of
   global route was tried and is off (its rounds did not settle). The top
   has no detailed route, GDS or whole sign-off yet. A detailed route of the
   earlier global route stopped at 461 violations: the front-end pins on M3
-  at the bottom edge sit among the grid's M3 via landings on the bottom
-  rail, and some adapter pins on M5 at the top edge touch supply stripes.
+  at the bottom edge sit just below the grid's M3 via landings on the first
+  row's rail, and some adapter pins on M5 at the top edge touch supply
+  stripes.
   The grid has to keep clear of them before the next route, which takes
   about three hours on 14 threads.
 - Static IR: the early estimate on the latest placement, with the tiles at
