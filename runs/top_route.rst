@@ -636,7 +636,10 @@ y = 0.239 um, and the landings on the ``VSS`` rail of the first row's top
 edge (y = 0.27 um), every 2.7 um along the edge. For example, the violation
 between ``fe_rx_mon[341]`` and ``VSS`` lies at x = 264.86 um, beside the M5
 stripe pair that starts at x = 264.9 um (0.3 um plus 98 pitches of 2.7 um).
-The adapter-edge pins are on M5 at the top edge, and some of them overlap
+A scratch count on the repaired global route's database (``build/top_grt4``)
+found 723 stacks of ``VIA23``, ``VIA34`` and ``VIA45`` on that rail, their
+boxes between y = 0.247 and 0.293 um, and 465 of the 5,072 front-end pins
+within 0.05 um in x of one of them. The adapter-edge pins are on M5 at the top edge, and some of them overlap
 or come near an M5 stripe. Neither pins nor the grid move in detailed
 routing, so these violations stay. M3 metal spacing was also the class that
 stayed in the earlier detailed route of the same placement (671 after its
