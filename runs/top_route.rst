@@ -452,7 +452,7 @@ Six gate branches moved (``FLW-0057``)::
    :header-rows: 1
 
    * - Tree stage (flow's report, placement parasitics)
-     - without skew (previous session)
+     - without skew (earlier run of the same placement)
      - with skew
    * - setup endpoints failing before repair
      - 108
