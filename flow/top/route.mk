@@ -60,6 +60,9 @@ endif
 # repair of slew, load, setup and hold on the global route's parasitics
 export SKIP_INCREMENTAL_REPAIR = 0
 
+# detailed route: edge pins moved off the grid's shapes first
+export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/edge_pins.tcl
+
 # finishing
 # M8 and M9 carry no resistance in the platform, which stops the final
 # report's drop analysis
