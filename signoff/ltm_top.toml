@@ -1,5 +1,7 @@
 include = "signoff/ltm_top.limits.toml"
 design = "design.json"
+# the strip is large: every tool's time-out is multiplied
+patience = 4
 
 [vars]
 top = "build/top_route/results/asap7/ltm_top/base"

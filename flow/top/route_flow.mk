@@ -21,7 +21,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) TILE_VIEWS=$(VIEWS) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*"
 
-.PHONY: seed cts grt route finish gds signoff flat ir-report checks handoff
+.PHONY: seed cts grt route finish gds eco signoff flat ir-report checks handoff
 
 # placement, tile views and the tile's routed layout they were written from
 seed:
@@ -47,6 +47,25 @@ finish:
 # gds merge with the tile's layout
 gds:
 	$(ORFS) do-gds
+
+# Timing ECO of the routed top (eco.tcl) in a folder of its own, from
+# ROUTE_WORK's routed database and the parasitics that sign-off extracted
+# from its layout, then finish and GDS there. Sign-off of the result:
+# make -f flow/top/route_flow.mk signoff ROUTE_WORK=<ECO_WORK>.
+ECO_WORK ?= $(ROUTE_WORK)_eco
+ECO_SPEF_DIR ?= build/top_so_full/parasitics
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 5
+eco:
+	rm -rf $(ECO_WORK)
+	mkdir -p $(ECO_WORK)
+	cp -rp $(ROUTE_WORK)/results $(ROUTE_WORK)/objects $(ROUTE_WORK)/tile_views $(ECO_WORK)/
+	rm -f $(ECO_WORK)/results/asap7/ltm_top/base/6_*
+	$(ORFS) WORK_HOME=$(abspath $(ECO_WORK)) TILE_VIEWS=$(abspath $(ECO_WORK))/tile_views \
+	  ECO_SPEF_SS=$(abspath $(ECO_SPEF_DIR))/SS.spef ECO_SPEF_FF=$(abspath $(ECO_SPEF_DIR))/FF.spef \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) WORK_HOME=$(abspath $(ECO_WORK)) TILE_VIEWS=$(abspath $(ECO_WORK))/tile_views do-finish do-gds
 
 # whole sign-off of the routed top, on this folder's databases
 SIGNOFF_OUT ?= build/top_so_full

@@ -1,0 +1,103 @@
+# Timing ECO on the routed top, as a stage of its own: from 5_route.odb and
+# sign-off's extracted parasitics of the same layout (one SPEF a corner),
+# repair of setup and hold, legalization of the new and resized cells only,
+# then the changed nets' wires are removed and routed again, filler cells
+# go back, and the result is written as this folder's 5_route.odb, which
+# the flow's finish and GDS steps take up.
+#
+# ECO_SPEF_SS, ECO_SPEF_FF: sign-off's parasitics of the routed top
+# ECO_SETUP_MARGIN, ECO_HOLD_MARGIN: ps kept above zero by the repair
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+foreach {corner spef} [list wc $::env(ECO_SPEF_SS) bc $::env(ECO_SPEF_FF)] {
+  if {![file exists $spef]} {
+    error "eco: no parasitics $spef"
+  }
+  log_cmd read_spef -corner $corner $spef
+}
+
+proc eco_summary {label} {
+  utl::info FLW 60 [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps." $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+report_worst_slack -max
+report_worst_slack -min
+eco_summary "before the ECO"
+
+set block [ord::get_db_block]
+# what every cell is and where it stands before the edits
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+eco_summary "after repair, on the old parasitics and estimates for new nets"
+
+# only new and resized cells move in legalization
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 61 "Placement violations [check_placement -verbose]."
+
+# nets with a new, resized or moved cell lose their wires and are routed again
+set nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set moved 1
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master x y
+    set moved [expr {$master ne [[$inst getMaster] getName] || [list $x $y] ne [$inst getLocation]}]
+  }
+  if {!$moved} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 62 "[llength $changed] cells new or resized, [dict size $nets] nets to route again."
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+set_thread_count $::env(NUM_CORES)
+log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+utl::info FLW 63 "Placement violations after fill [check_placement -verbose]."
+
+# sign-off extracts the result again; no slack is read here
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
