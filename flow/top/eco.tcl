@@ -1,9 +1,9 @@
 # Timing ECO on the routed top, as a stage of its own: from 5_route.odb and
 # sign-off's extracted parasitics of the same layout (one SPEF a corner),
-# repair of setup and hold, legalization of the new and resized cells only,
-# then the changed nets' wires are removed and routed again, filler cells
-# go back, and the result is written as this folder's 5_route.odb, which
-# the flow's finish and GDS steps take up.
+# repair of slew and load, then of setup and hold; legalization of the new
+# and resized cells only; the changed nets' wires are removed and routed
+# again, filler cells go back, and the result is written as this folder's
+# 5_route.odb, which the flow's finish and GDS steps take up.
 #
 # ECO_SPEF_SS, ECO_SPEF_FF: sign-off's parasitics of the routed top
 # ECO_SETUP_MARGIN, ECO_HOLD_MARGIN: ps kept above zero by the repair
@@ -38,6 +38,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# slew and load first: the first routed strip had 72 pins over the 320 ps
+# slew limit at SS, the worst 932 ps, on long nets that global route had
+# estimated shorter
+log_cmd repair_design -verbose
+eco_summary "after slew and load repair"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 eco_summary "after repair, on the old parasitics and estimates for new nets"

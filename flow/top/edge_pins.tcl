@@ -8,13 +8,17 @@
 # violations there. Likewise, the adapter pins (M5, top edge, 0.192 um apart)
 # that fall on or beside an M5 strap left shorts and spacing violations
 # where the strap ends at the core. Pins do not move during detailed
-# routing, so each pin whose track passes closer than CLEARANCE to such a
+# routing, so each pin whose track passes closer than a clearance to such a
 # shape moves along its edge to the next free track; the pins keep their
 # order and at least MIN_PITCH between centres. A pin moves by a fraction of
 # a micron, inside the guides that global routing gave its net.
 
+# The clearance is the layer's spacing to a wide shape plus a margin: on M3
+# 0.036 um; on M5, where metal wider than 0.025 um needs 0.072 um (the
+# straps are 0.12 um), 0.084 um. With 0.036 um on M5 the route of the
+# repaired global route (build/top_grt4) kept 13 spacing violations between
+# adapter pins' wires and strap ends.
 namespace eval edge_pins {
-  variable clearance 0.036
   variable reach 0.35
 }
 
@@ -57,8 +61,7 @@ proc edge_pins::obstacles {block layer edge_y side} {
 }
 
 # Move the pins of one edge and layer clear of the obstacles.
-proc edge_pins::clear {layer side min_pitch} {
-  variable clearance
+proc edge_pins::clear {layer side min_pitch clearance} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
@@ -170,6 +173,6 @@ proc edge_pins::clear {layer side min_pitch} {
   }
 }
 
-edge_pins::clear M3 bottom 0.072
-edge_pins::clear M5 bottom 0.096
-edge_pins::clear M5 top 0.096
+edge_pins::clear M3 bottom 0.072 0.036
+edge_pins::clear M5 bottom 0.096 0.084
+edge_pins::clear M5 top 0.096 0.084

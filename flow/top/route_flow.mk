@@ -21,13 +21,16 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) TILE_VIEWS=$(VIEWS) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*"
 
-.PHONY: seed cts grt route finish gds eco signoff flat ir-report checks handoff
+.PHONY: seed cts grt route finish gds drc-fix eco signoff flat ir-report checks handoff
 
-# placement, tile views and the tile's routed layout they were written from
+# placement with its scan chain report, tile views and the tile's routed
+# layout they were written from
 seed:
 	mkdir -p $(RESULTS) $(VIEWS)
 	cp -p $(PLACE_RESULTS)/1_* $(PLACE_RESULTS)/2_* $(PLACE_RESULTS)/3_* $(PLACE_RESULTS)/clock_period.txt $(RESULTS)/
 	cp -rp $(PLACE_WORK)/objects $(ROUTE_WORK)/
+	mkdir -p $(ROUTE_WORK)/reports/asap7/ltm_top/base
+	cp -p $(PLACE_WORK)/reports/asap7/ltm_top/base/scan_chains.txt $(ROUTE_WORK)/reports/asap7/ltm_top/base/
 	cp -p $(TILE_VIEWS)/ltm_tile.lef $(TILE_VIEWS)/ltm_tile_*.lib $(VIEWS)/
 	cp -p $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.v \
 	  $(TILE_RESULTS)/6_final.spef $(TILE_RESULTS)/6_final.sdc $(VIEWS)/
@@ -48,6 +51,20 @@ finish:
 gds:
 	$(ORFS) do-gds
 
+# Routing ECO of the routed top (drc_fix.tcl) in a folder of its own: the
+# nets that the router's final report names, and those of edge pins that
+# move, routed again; then finish and GDS there.
+FIX_WORK ?= $(ROUTE_WORK)_fix
+drc-fix:
+	rm -rf $(FIX_WORK)
+	mkdir -p $(FIX_WORK)
+	cp -rp $(ROUTE_WORK)/results $(ROUTE_WORK)/objects $(ROUTE_WORK)/reports $(ROUTE_WORK)/tile_views $(FIX_WORK)/
+	rm -f $(FIX_WORK)/results/asap7/ltm_top/base/6_*
+	$(ORFS) WORK_HOME=$(abspath $(FIX_WORK)) TILE_VIEWS=$(abspath $(FIX_WORK))/tile_views \
+	  DRC_REPORT=$(abspath $(ROUTE_WORK))/reports/asap7/ltm_top/base/5_route_drc.rpt \
+	  run RUN_SCRIPT=$(CURDIR)/flow/top/drc_fix.tcl RUN_LOG_NAME_STEM=5_4_drc_fix
+	$(ORFS) WORK_HOME=$(abspath $(FIX_WORK)) TILE_VIEWS=$(abspath $(FIX_WORK))/tile_views do-finish do-gds
+
 # Timing ECO of the routed top (eco.tcl) in a folder of its own, from
 # ROUTE_WORK's routed database and the parasitics that sign-off extracted
 # from its layout, then finish and GDS there. Sign-off of the result:
@@ -59,7 +76,7 @@ ECO_HOLD_MARGIN ?= 5
 eco:
 	rm -rf $(ECO_WORK)
 	mkdir -p $(ECO_WORK)
-	cp -rp $(ROUTE_WORK)/results $(ROUTE_WORK)/objects $(ROUTE_WORK)/tile_views $(ECO_WORK)/
+	cp -rp $(ROUTE_WORK)/results $(ROUTE_WORK)/objects $(ROUTE_WORK)/reports $(ROUTE_WORK)/tile_views $(ECO_WORK)/
 	rm -f $(ECO_WORK)/results/asap7/ltm_top/base/6_*
 	$(ORFS) WORK_HOME=$(abspath $(ECO_WORK)) TILE_VIEWS=$(abspath $(ECO_WORK))/tile_views \
 	  ECO_SPEF_SS=$(abspath $(ECO_SPEF_DIR))/SS.spef ECO_SPEF_FF=$(abspath $(ECO_SPEF_DIR))/FF.spef \
