@@ -56,6 +56,24 @@ stage = "layout"
 reason = "scan flops and the parent's chains are inserted during placement"
 
 # resets, each into its own domain's synchronizer
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave takes a transfer when PSEL rises and answers with PREADY no earlier than the access phase, since every answer crosses into the core domain and back; PENABLE adds nothing that PSEL does not give"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_apb_n"]
+to = ["apb_pready", "apb_pslverr"]
+reason = "the raw APB reset also withholds the answer, since its synchronized copy arrives two cycles late; while that copy is low both registers are held at 0, so the reset's release is never sampled, and its assertion is sampled only while the APB side is itself in reset (specification, Resets: an APB reset holds apb_pready low while it lasts)"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_tile_*.scan_in"]
+reason = "in mission mode scan_en holds every scan multiplexer on its functional input, inside the tiles too, so a scan input reaches no register there; the tile's view shows only its pin"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_apb_n"]
