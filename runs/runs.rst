@@ -151,3 +151,14 @@ placement parasitics and ideal clocks.
      - 461 (iteration 6)
      - --
      - *Top clock tree and routing*
+   * - top ``build/top_grt4``, edge pins moved, detailed route
+     - ``ltm_top``
+     - dce6129 (flow a8bdd4c)
+     - routed, GDS; whole sign-off ``build/top_so_full``
+     - -90.7 (sign-off, SS)
+     - -1,955
+     - -7.9 (sign-off, FF)
+     - 0
+     - 2 (router's final report)
+     - 944,497 um; 619,693 vias
+     - *Top clock tree and routing*, *Top sign-off*

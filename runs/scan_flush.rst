@@ -49,5 +49,13 @@ given ports only.
      - ``SCAN FAIL chain 33: delay 1644, inverted 0, the report holds 1643
        registers``
 
-The last row is the top's flush seen failing on a bad input. It has not been
-run on a routed top, which does not exist yet.
+   * - routed top ``6_final.odb`` of ``build/top_grt4`` (RTL dce6129) with
+       the routed tile of ``build/top_grt4/tile_views``
+     - ``SCAN PASS``: the 32 tile chains of 990 and 991 registers, the
+       parent's core chains of 1,644, 1,644, 1,644 and 1,645 and its APB
+       chain of 104; about 58 minutes
+
+The row before last is the top's flush seen failing on a bad input. The
+routed top's run was ``make scan-top TOP_SCAN_WORK=build/top_grt4``, with
+the placement's chain report copied into that folder (the route's seed now
+copies it).

@@ -645,20 +645,107 @@ routing, so these violations stay. M3 metal spacing was also the class that
 stayed in the earlier detailed route of the same placement (671 after its
 iteration 2).
 
-Next: keep the grid's M3 landings on the lowest rails, and the M5 stripes'
-top ends, clear of the pins (in ``flow/top/pdn_post.tcl``, or by placing the
-pins off the stripes' x in ``flow/top/pins.tcl``), then route again from the
-global route with layers by resistance and its repair (``build/top_grt4``,
-section above).
+The change that followed keeps the grid as it is and moves the pins that
+lie beside it (next section), from the global route with layers by
+resistance and its repair (``build/top_grt4``, section above).
+
+Detailed route with the edge pins moved
+---------------------------------------
+
+``flow/top/edge_pins.tcl`` runs before detailed routing
+(``PRE_DETAIL_ROUTE_TCL``, commit a8bdd4c). It moves each front-end pin
+(M3, bottom edge) whose track passes within 0.036 um of a grid shape with an
+M3 landing within 0.35 um of the edge to the next free M3 track, keeping
+the pins in order and at least 0.072 um apart, and does the same on M5 at
+both edges (clearance 0.036 um, at least 0.096 um apart); it fails if a
+pin is still beside the grid afterwards. On the repaired global route it
+moved 453 of the 5,072 front-end pins by at most 0.180 um and 21 of the
+175 adapter pins by at most 0.192 um. With the moves left out (a scratch
+copy without ``place_pin``) its own check fails with ``342 M3 pins on the
+bottom edge beside the grid``.
+
+``make -f flow/top/route_flow.mk route finish gds ROUTE_WORK=build/top_grt4
+NUM_CORES=14`` then routed the repaired global route (``build/top_grt4``)
+in 3 h 29 min, peak memory 39.4 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 7
+     - 24
+     - 27
+     - 53 to 56
+   * - Violations
+     - 23,928
+     - 3,079
+     - 2,109
+     - 83
+     - 35
+     - 30
+     - 12
+     - 4
+     - 3
+     - 2
+   * - Minutes
+     - 49.9
+     - 64.4
+     - 24.7
+     - 12.4
+     - 2.7
+     - 1.2
+     - 17.7
+     -
+     -
+     - about 1 each
+
+All 57 iterations ran (``-droute_end_iter 64``). No violation is left at the
+bottom edge. The last report (``5_route_drc.rpt``) holds two M3 metal
+spacing violations between ``res_data[187]`` and ``u_tile_5`` at the
+tile's top edge (x = 1,580.40 and 1,583.46 um, y = 62.964 um). The report
+after iteration 5 held 30: 29 metal spacing violations and one cut spacing
+(V3): 11 at the adapter edge between adapter pins' wires and ``VSS``
+straps (M5), 12 at the tiles' top edges (7 on M3, 5 on M5), 3 between
+``VDD`` straps and ``cfg_wdata`` or ``cfg_rdata`` wires on M5 just above
+the tiles, and 3 between signal wires and ``VSS`` landings on M3 inside
+the core. The adapter-edge ones lie closer than 0.072 um to a 0.12 um strap
+(``scan_out[32]``: 0.036 um), where M5's spacing table asks 0.072 um next to
+any metal wider than 0.025 um; ``edge_pins.tcl`` now clears M5 pins by 0.084 um (33 of 175
+adapter pins move on the same database, by at most 0.336 um), for the next
+route.
+
+The routed top has 944,497 um of signal wire (M2 211,426; M3 134,473;
+M4 206,925; M5 39,201; M6 311,554; M7 40,916 um) and 619,693 vias, and the
+flow's antenna check found no violation. Fill, the final report and the GDS
+merge with the tile's layout followed (``6_final.gds``). The flow's own
+drop analysis in the final report, with its default sources, reads 842 mV
+on ``VDD`` at the slow corner (133.7%); sign-off's IR with the bumps as
+sources is the figure that counts (run record *Top sign-off*).
+
+.. image:: top_routed.png
+
+The routed strip (``make -f flow/top/top.mk picture
+PICTURE_DB=build/top_grt4/results/asap7/ltm_top/base/6_final.odb
+PICTURE_NAME=top_routed TOP_WORK=build/top_grt4``), folded into four rows
+as the placement picture; at 0.2 um a pixel the wiring shows as the grey
+of the rows.
 
 Open
 ----
 
-- The pins at both long edges against the power grid (section above): the
-  detailed route cannot end clean until the grid's M3 landings and M5
-  stripes keep clear of them.
-- Detailed routing, fill, GDS, the whole sign-off, sign-off IR and flat
-  timing of the routed top.
+- The last two router violations (``res_data[187]`` at T5's top edge), and
+  the adapter pins' clearance on M5 for the next route: ``flow/top/drc_fix.tcl``
+  (``make -f flow/top/route_flow.mk drc-fix``) reroutes the nets that the
+  router's final report names and those of pins that move again, and is
+  not yet run.
+- Timing, slew and the ``VSS`` drop of the routed top (run record *Top
+  sign-off*).
 - Balancing the clock branches again after global route did not converge
   (trial above); the skew that the route adds to the tree is left to the
   repair at global route.

@@ -1,105 +1,309 @@
 Top sign-off
 ============
 
-The whole sign-off of the routed top was not run, because the routed
-database does not exist: global routing of the top stopped with 49
-overflow (see the run record of the top's clock tree and routing). The
-whole run is ``make -f flow/top/route_flow.mk signoff``, which writes
-``build/top_so_full`` and points the configuration's ``top``, ``tile`` and
-``tile_views`` at ``build/top_route``. Until about 22:45 every
-``signoff run``, ``--only lock`` included, ended at once with::
+The first whole sign-off of the routed top. The layout is the detailed
+route of the repaired global route (``build/top_grt4``, run record *Top
+clock tree and routing*, section *Detailed route with the edge pins
+moved*; RTL dce6129, flow a8bdd4c for the detailed route), with the tile
+views and routed tile of ``build/top_grt4/tile_views``. The run:
 
-   SIGNOFF ERROR: there are two lists of open items, tb/pending and signoff/pending; keep one
+.. code-block:: text
 
-Early run on the clock tree's database
---------------------------------------
+   make -f flow/top/route_flow.mk signoff ROUTE_WORK=build/top_grt4 NUM_CORES=8 SIGNOFF_OUT=build/top_so_full
 
-``signoff run signoff/ltm_top.toml -j 6 --early
-build/top_route/results/asap7/ltm_top/base/4_cts.odb --out
-build/top_route_so_early`` (with ``tile`` and ``tile_views`` set to
-``build/top_route/tile_views``) took 182 s. It judges the constraints and
-taps only, with ideal clocks and no parasitics::
+which is ``signoff run signoff/ltm_top.toml -j 8 --out build/top_so_full``
+with ``top``, ``tile`` and ``tile_views`` pointed at that folder, both
+modes (``func``, ``shift``), started at 19:55 with the configuration of
+commit b006d47 (``patience = 4``).
 
-   PASS  lock         2 of 2 items passed, 0 s
-   PASS  placement    2 of 2 items passed, 34 s
-   PASS  exceptions   3 of 3 items passed, 173 s
-   PASS  constrained  19 of 19 items passed, 174 s
-   PASS  sdc          21 of 21 items passed, 182 s
-   figures: timed_endpoints=34844 exceptions=28 excepted_endpoints=458 max_delays_ns=5.888
-   SIGNOFF PARTIAL ltm_top (not signed off): 5 passed; not run: design, bench, ...
+Verdict
+-------
 
-Levels
-------
+.. code-block:: text
 
-The top's levels check reads the tile's whole run under
-``build/signoff/ltm_tile``. That run (22:22 to 22:44) was made on the tile
-routed again at 21:27, and its verdict is FAIL with ``ir`` failing and
-``record`` in error, both on the pending list. The top here was placed and
-routed against the tile run of 19:53 (``build/top_route/tile_views``). The
-tile's LEF is the same in both, byte for byte, and its Liberty views differ
-slightly, so the next top run can take the new tile's views and GDS
-without a new placement, and should build its clock tree again on them.
+   SIGNOFF FAIL ltm_top (not signed off): 23 passed; failed: structure, crossings, electrical, record; open: routing, ir, slack; not applicable: frozen, antenna, rebuilt, faults
 
-Drop at each tile and SRAM
---------------------------
+The run took 5,549 s to its last check (``drc``). Its figures line reads
+``synth_cells=36414``, ``cell_area_um2=7213.6``, ``wire_length_um=9.445e+05``,
+``power_mw=202.65``, ``setup_slack_ns=-0.090698``, ``hold_slack_ns=-0.007899``
+and ``timed_endpoints=40900``. ``record`` is in error because
+``runs/signoff.csv`` has no row for ``ltm_top`` yet: a whole run with
+``--record`` writes it, and is left for the run after the ECO. ``structure``
+and ``crossings`` failed on items that the configuration now lists
+(section *Logic*); ``electrical`` failed on slew, which was not on the
+pending list at the time of the run and is now (``ltm_top:electrical``).
 
-``flow/ir/drop_report.tcl`` reads ``VDD.voltage.csv`` and ``VSS.voltage.csv``
-of an IR run and gives the worst drop at every tile copy and every SRAM on
-each rail against the specification's 1.8% top share. With no sign-off IR
-results yet, it was run on the placement's early static IR
-(``build/top_run6/ir``, bump sources, estimated power of 1,079 mW in all,
-0.7 V) and reproduced that run's own table. These figures are estimates
-from placement, not sign-off results:
+Checks, in the order the run reported them:
 
 .. list-table::
    :header-rows: 1
 
-   * - Instance
-     - VDD drop (%)
-     - VSS drop (%)
-   * - T0 (``u_tile_0``), end tile
-     - 7.623
-     - 5.864
-   * - T1
-     - 7.682
-     - 5.567
-   * - T2
-     - 2.660
-     - 9.500
-   * - T3
-     - 4.344
-     - 9.267
-   * - T4
-     - 3.912
-     - 9.353
-   * - T5
-     - 3.455
-     - 9.419
+   * - Check
+     - Result
+     - As printed
+   * - ``frozen``
+     - N/A
+     - the configuration freezes nothing
+   * - ``rebuilt``
+     - N/A
+     - no [[rebuilt]] view is listed
+   * - ``lock``
+     - PASS
+     - 2 of 2 items passed, 0 s
+   * - ``antenna``
+     - N/A
+     - the kit has no antenna rules
+   * - ``size``
+     - PASS
+     - 2 of 2 items passed, 64 s
+   * - ``design``
+     - PASS
+     - 14 of 14 items passed, 105 s
+   * - ``structure``
+     - FAIL
+     - 5 of 6 items passed, 107 s
+   * - ``placement``
+     - PASS
+     - 4 of 4 items passed, 136 s
+   * - ``equiv``
+     - PASS
+     - 6 of 6 items passed, 177 s
+   * - ``crossings``
+     - FAIL
+     - 5 of 7 items passed, 212 s
+   * - ``grid``
+     - PASS
+     - 7 of 7 items passed, 226 s
+   * - ``bench``
+     - PASS
+     - 14 of 14 items passed, 348 s
+   * - ``coverage``
+     - PASS
+     - 3 of 3 items passed, 409 s
+   * - ``macros``
+     - PASS
+     - 11 of 11 items passed, 662 s
+   * - ``parasitics``
+     - PASS
+     - 3 of 3 items passed, 696 s
+   * - ``electrical``
+     - FAIL
+     - 7 of 13 items passed, 698 s
+   * - ``slack``
+     - OPEN
+     - 32 of 36 items passed, 700 s
+   * - ``corners``
+     - PASS
+     - 11 of 11 items passed, 701 s
+   * - ``gatesim``
+     - PASS
+     - 20 of 20 items passed, 854 s
+   * - ``power``
+     - PASS
+     - 4 of 4 items passed, 923 s
+   * - ``lvs``
+     - PASS
+     - 7 of 7 items passed, 1427 s
+   * - ``ir``
+     - OPEN
+     - 1 of 2 items passed, 1615 s
+   * - ``clocks``
+     - PASS
+     - 16 of 16 items passed, 3532 s
+   * - ``exceptions``
+     - PASS
+     - 3 of 3 items passed, 3533 s
+   * - ``constrained``
+     - PASS
+     - 19 of 19 items passed, 3534 s
+   * - ``sdc``
+     - PASS
+     - 21 of 21 items passed, 3542 s
+   * - ``routing``
+     - OPEN
+     - 5 of 6 items passed, 3922 s
+   * - ``rtl``
+     - PASS
+     - 6 of 6 items passed, 4078 s
+   * - ``mutants``
+     - PASS
+     - 2 of 2 items passed, 4326 s
+   * - ``drc``
+     - PASS
+     - 3 of 3 items passed, 5549 s
+   * - ``levels``
+     - PASS
+     - 1 of 1 items passed, 0 s
+   * - ``goals``
+     - PASS
+     - 2 of 2 items passed, 0 s
+   * - ``faults``
+     - N/A
+     - no [[fault]] is listed for this run
+   * - ``record``
+     - ERROR
+     - 0 of 1 items passed, 0 s
+
+Timing
+------
+
+Setup at SS in ``func``: WNS -90.7 ps, 101 of 17,856 endpoints, TNS
+-1,955 ps. The worst path runs from the core reset synchronizer in the
+center block (``u_reset.core_sync_n``) to ``tile_rst_n[7]`` beside T7,
+about 900 um, through seven ``BUFx6f`` to ``BUFx2`` repeaters of 90 to
+115 ps each (``timing/func/SS/setup.rpt``)::
+
+   u_reset.core_sync_n$_DFF_P_/CLK   0.8395 (launch clock arrival)
+   tile_rst_n[7]$_DFF_P_/D           1.6666 (data arrival)
+   tile_rst_n[7]$_DFF_P_/CLK         1.6164 (capture clock, 0.728 after the edge)
+   slack                            -0.0907
+
+The capture register's clock arrives 111 ps before the launch register's:
+the reset's register sits on a branch late in the tree, T7's on an early
+one. Output setup misses by 19.3 ps at ``ad_fail[0]`` (3 endpoints). Hold
+at FF misses by 7.9 ps on 12 endpoints in both modes, the worst from
+``cfg_return_data[52]`` to the scan input of ``dwell_count[15]`` (a scan
+path). All four items are on the pending list (``ltm_top:slack``).
+
+A scratch trial of the timing ECO stage (``flow/top/eco.tcl`` cut before
+its rerouting, on a copy of the routed database in ``build/top_eco_try``,
+4 threads, with ``build/top_so_full/parasitics/SS.spef`` and ``FF.spef``)
+read the same WNS and hold from those parasitics (-90.7 and -7.9 ps, TNS
+-1,972 ps), then: ``repair_design`` found 44 slew violations, inserted 38
+buffers on 42 nets and resized 3 cells; setup repair worked on 123
+endpoints and resized 98 cells (29 up, 69 to a faster Vt) and swapped pins
+on 4; hold repair inserted 37 buffers. Its own figures after repair, on
+the old parasitics with estimates for new nets: setup WNS +5.3 ps, TNS 0,
+hold +5.1 ps. Legalization moved only new and resized cells (at most
+9.2 um), leaving 156 cells new or resized and 303 nets to route again.
+The stage itself (with rerouting, fill, finish and GDS) has not run.
+
+Slew (``electrical``): 72 pins over the 320 ps limit at SS, 26 at TT and 24
+at FF, in both modes; the worst is the data input of ``dwl_mode[7]`` at
+932 ps. The global route's repair had cleared slew on its own parasitics;
+these nets came out longer or on thinner layers in detailed routing.
+
+Power and drop
+--------------
+
+``power`` passes: the run's own notes say that each tile counts with the
+15.23 mW of its own sign-off run and that the SRAMs' power is what their
+Liberty states. ``ir``: ``VDD`` passes; ``VSS`` reads 5.83% (40.8 mV) at
+``hold30477`` (x = 1,936.79 um, y = 2.43 um) against 1.8%.
+
+Every one of the 384 ``VSS`` nodes over 1.8% lies on the rail at
+y = 2.43 um, the top rail of the front-end band just below the tiles,
+between x = 1,716.1 and 1,950.5 um; along that rail the drop reads 1.6 mV
+at the left end, 9.0 mV under T1, under 1.5 mV along the center block, and
+12.5 to 40.8 mV under T6 and T7 (``ir/VSS.voltage.csv``). The parent's M5
+``VSS`` straps stop at y = 1.913 um, short of the tiles' outline at
+y = 2.484 um (``build/top_grt4``'s database), so that rail has no via
+stack under a tile: it is fed only along M1 and M2 from the channels and
+the center block, and T7's end from one side.
+
+The drop at each tile and SRAM from the same results (``make -f
+flow/top/route_flow.mk ir-report ROUTE_WORK=build/top_grt4
+IR_DIR=build/top_so_full/ir``, ``build/top_grt4_ir/drop_report.txt``)
+is within the top's 1.8% share everywhere: worst tile T2 at 1.317% on
+``VSS`` and 1.091% on ``VDD`` (T1), worst SRAM bank 19 at 0.406% (``VSS``).
+
+Layout
+------
+
+``lvs`` passes: its notes say that ASAP7 has no LVS deck, so the GDS's
+metal and vias were traced to the cells' pins with no device extracted,
+and that the tiles and SRAMs were traced to their pins and not inside.
+``grid``, ``macros``, ``placement`` and ``parasitics`` pass.
+
+``routing`` is open on the router's last two violations: M3 metal spacing
+between ``res_data[187]`` and ``u_tile_5`` at x = 1,580.409 and
+1,583.469 um, y = 62.971 um (``routing/violations.txt``), on the pending
+list as ``ltm_top:routing``. ``drc`` passes, and says what it covered: the
+deck ran on 275 of the die's 1,372 windows (the others are drawn with
+``--seed``), 695,899 markers lie in 16 rules that stock blocks break too
+and are not judged, and the SRAMs are black boxes taken as their LEF pins.
+The flow's own floorplan checks on the routed database (``make -f
+flow/top/route_flow.mk checks ROUTE_WORK=build/top_grt4``) pass: strip
+28.0:1, channels 5.13 um, 5,072 front-end port cells in the band, signal
+wiring on M2 to M7 only, SLVT 3,615 of 54,350 instances (6.7%). With the
+highest signal layer set to M6 in a scratch copy, the same script fails
+with 1,855 failures (the routed M7 wiring), as a check on a bad input.
+
+Logic
+-----
+
+``structure`` failed on ``apb_penable``, which the RTL never reads, and
+``crossings`` on 32 paths from ``scan_in[0]`` to ``scan_in[31]`` into the
+tiles' scan inputs in ``func`` (the inputs have a setup false path in that
+mode, so they count as asynchronous) and on the raw ``rst_apb_n`` that also
+withholds ``apb_pready`` and ``apb_pslverr`` (specification, *Resets*). The
+configuration now lists the three (an ``[[allow]]`` for the unread input
+and two ``[[crossing]]`` entries of scheme ``other`` with their reasons);
+``signoff run --only structure,crossings`` on the same databases
+(``build/top_so_cross``) then passed both, and printed the two crossings as
+listed with a reason and not verified.
+
+``design``, ``equiv`` (with ``scan_en = 0``), ``bench``, ``coverage`` and
+``gatesim`` pass.
+
+Flat timing
+-----------
+
+``make -f flow/top/route_flow.mk flat ROUTE_WORK=build/top_grt4``
+(``flow/timing/flat.tcl``: the routed top's netlist and SPEF with every
+tile copy's routed netlist and SPEF, ``build/top_grt4_flat``) exits 1. In
+``func`` at SS the tile's ``cfg_rdata`` outputs into the parent's
+``cfg_return_data`` registers miss setup at six tiles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - Slack (ps)
+     - Path
+   * - T0
+     - -123.6
+     - ``cfg_rdata[6]`` to ``cfg_return_data[6]``
    * - T6
-     - 7.929
-     - 5.221
-   * - T7 (``u_tile_7``), end tile
-     - 7.458
-     - 6.693
-   * - worst SRAM (``u_bank_0`` VSS, ``u_bank_9`` VDD)
-     - 1.382
-     - 1.504
+     - -90.5
+     - ``cfg_rdata[15]`` to ``cfg_return_data[111]``
+   * - T2
+     - -79.1
+     - ``cfg_rdata[15]`` to ``cfg_return_data[47]``
+   * - T7
+     - -72.1
+     - ``cfg_rdata[7]`` to ``cfg_return_data[119]``
+   * - T1
+     - -49.5
+     - ``cfg_rdata[5]`` to ``cfg_return_data[21]``
+   * - T5
+     - -26.8
+     - ``cfg_rdata[7]`` to ``cfg_return_data[87]``
 
-Every tile misses the 1.8% share on both rails (16 failures, exit code 1),
-and every SRAM meets it. On a bad input, a ``VDD.voltage.csv`` whose
-``Voltage`` column was renamed and a ``VSS.voltage.csv`` without T3's rows
-(``build/top_route_ir/bad``), the script fails with 37 failures and exit
-code 1::
+T3 and T4 meet it (+73.3 and +53.7 ps). Every other group passes in
+``func`` at SS, and every check passes in ``func`` at FF and in ``shift``
+at SS and FF. The worst hold in ``func`` at FF is +21.9 ps (T6's
+``res_data[13]`` into ``sign_word[205]``).
 
-   FAIL build/top_route_ir/bad/VDD.voltage.csv has no Instance or Voltage column: ...
-   FAIL u_tile_3 has no VSS pin in the voltage file
+Scan
+----
 
-Not run
--------
+``make scan-top TOP_SCAN_WORK=build/top_grt4`` flushed a pattern through
+all 37 chains of the routed top's netlist with the routed tile's:
+``SCAN PASS`` (run record *Scan flush*).
 
-The whole run's verdicts and figures (WNS, TNS and hold
-at SS and FF in both modes, overflow, DRC count, power at the peak workload,
-drop per rail), flat timing on the routed top and the floorplan check on
-the routed top were not run, because the routed database does not
-exist. Flat timing and the floorplan check were run on the clock tree's
-database instead (see the run record of the top's clock tree and routing).
+Open
+----
+
+- Setup, output setup and hold (``ltm_top:slack``) and slew
+  (``ltm_top:electrical``): a timing ECO on the routed database from
+  sign-off's parasitics (``make -f flow/top/route_flow.mk eco``,
+  ``flow/top/eco.tcl``: slew and load repair, then setup and hold) is
+  written and not yet run.
+- ``VSS`` drop on the band's top rail under the tiles (``ltm_top:ir``): the
+  parent's M5 straps have to reach that rail, or the row below the tiles
+  has to stay free of cells.
+- The flat ``cfg_`` returns at six tiles (``top_flat_timing``).
+- The routing ECO for the router's last two violations
+  (``ltm_top:routing``), and a whole run with ``--record`` on the layout
+  that the ECO stages give (``ltm_top:record``).

@@ -14,7 +14,8 @@ and the die-to-die adapter.
 
 The picture is the placement of the top at RTL commit dce6129 (run
 `build/top_r11` of *Top placement with local copies of the broadcasts*),
-folded into four rows of about 490 um each.
+folded into four rows of about 490 um each. The routed strip, drawn the
+same way, is `runs/top_routed.png` (run `build/top_grt4`).
 
 ## Targets
 
@@ -39,21 +40,23 @@ on the typical-only SRAM model, so they are estimates.
 | top timing, 888 ps at SS | placed WNS no worse than -44 ps | +0.9 ps, TNS 0 (was -1,409 ps on the first placement) | same |
 | top clock tree, 888 ps at SS | sign-off slack (the tree stage's own figures are estimates) | tree stage: WNS -58.1 ps, TNS -336 ps, hold +10.1 ps, 7,572 hold buffers; branches within -22.4 and +31.7 ps of the 823.9 ps target before useful skew | *Top clock tree and routing*, `build/top_route`; flow e660132 |
 | top global route | no overflow (R9) | 0 overflow, 1,055,876 um; on its parasitics WNS -65.1 ps, TNS -3,871 ps, hold +7.6 ps before repair, and -7.3 ps, -11.0 ps, +15.0 ps after the flow's repair (475 buffers) | same, `build/top_grt2` and `build/top_grt4`; flow eb05e7a |
-| top detailed route | no violations | not reached: a route of the earlier global route stopped in iteration 7 at 461 violations; of the 466 in its iteration-5 report, 423 lie between the bottom edge's M3 pins and the grid's M3 landings | same, `build/top_route` |
-| tile-to-parent paths, flat | positive slack | with the tree built, before hold repair: setup at SS `res_` +103.0, `cfg_` in +26.1, `dwl_` +292.1, `cfg_` out -83.5 ps (T7); hold at FF down to -219.7 ps | *Top flat timing*, `build/top_r11_flat`; dce6129 |
-| static IR, top share | 1.8% per rail at the workload's power | early estimate: worst tile 1.265% (T2, VSS), worst SRAM 1.126% (bank 19, VSS); sign-off IR not run | *Top early static IR drop*, `build/top_r11`; dce6129 |
+| top detailed route | no violations | 2 router violations after 57 iterations (3 h 29 min on 14 threads), both M3 spacing between one net and T5's top edge; 944,497 um, 619,693 vias, no antenna violation; the edge pins are moved clear of the grid first (453 front-end, 21 adapter pins) | *Top clock tree and routing*, `build/top_grt4`; flow a8bdd4c |
+| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 23 passed; failed structure, crossings (both since listed, and passed again with `--only`), electrical (72 pins over the slew limit) and record (no row yet); open routing (2 violations), ir (VSS 5.83%), slack; `drc` passes on 275 of 1,372 windows, `lvs` passes | *Top sign-off*, `build/top_so_full` on `build/top_grt4`; b006d47 |
+| top timing, routed, 888 ps | sign-off slack | setup at SS -90.7 ps (101 endpoints, TNS -1,955 ps), output setup -19.3 ps, hold at FF -7.9 ps (12 endpoints); 72 pins over the slew limit | same |
+| tile-to-parent paths, flat | positive slack | routed: `cfg_` out misses setup at SS at six tiles, worst -123.6 ps (T0); every other check passes in both modes at SS and FF, worst hold +21.9 ps at FF | *Top sign-off*, `build/top_grt4_flat` |
+| static IR, top share | 1.8% per rail at the workload's power | sign-off: VDD passes, VSS 5.83% on the band's top rail under T6 and T7 (no via stack there); at each tile and SRAM within 1.8%, worst T2 1.317% (VSS), bank 19 0.406% | *Top sign-off*, `build/top_so_full` |
 | absorption | at most 96 cycles | 27 cycles | bench, workload run; dce6129 |
 | settings loop | at most 9 cycles | 8 cycles | bench, train run; dce6129 |
 | bench | BENCH PASS, under 40 s | 10 runs pass, about 33 s | bench at both levels; 9f66867 |
 | mutants | 26 of 30 and 14 of 20 | top 30 of 30 and 18 of 20; tile 30 of 30 and 20 of 20 | `make -j5 ci` on a clean clone of 29554d3 (RTL dce6129) |
 | coverage | 90% of lines and branches | 98.4% of lines, 95.6% of branches | same |
-| scan flush | every chain | tile: 4 chains pass; top: all 37 chains pass on the placed top with the routed tile | *Scan flush*, `build/top_r11`; dce6129 |
+| scan flush | every chain | tile: 4 chains pass; top: all 37 chains pass on the routed top with the routed tile | *Scan flush*, `build/top_grt4`; dce6129 |
 
 ## Status
 
-The tile is signed off (SIGNOFF PASS). The top is placed at full size within
-its timing target and has its clock tree; its detailed route, GDS and whole
-sign-off are open.
+The tile is signed off (SIGNOFF PASS). The top is routed to GDS and has had
+its first whole sign-off run (SIGNOFF FAIL, 23 checks passed, `drc` and `lvs` among them); its timing, slew and
+`VSS` drop are open, listed in `signoff/pending` with their figures.
 
 The RTL is frozen at commit dce6129. After the freeze an RTL change needs a
 reason from a report, a review or a failing test. The outlines that 58% tile
@@ -82,18 +85,28 @@ utilization set are a tile of 121.446 x 60.480 um and a strip of
   hold -84 ps; layers chosen by resistance with the clock from M5 up read
   -65 ps, -3.9 ns and +7.6 ps on the same tree. The flow now does that and
   repairs on the route's parasitics, after which they read -7.3 ps, -11 ps
-  and +15.0 ps. Balancing the branches again after
-  global route was tried and is off (its rounds did not settle). The top
-  has no detailed route, GDS or whole sign-off yet. A detailed route of the
-  earlier global route stopped at 461 violations: the front-end pins on M3
-  at the bottom edge sit just below the grid's M3 via landings on the first
-  row's rail, and some adapter pins on M5 at the top edge touch supply
-  stripes.
-  The grid has to keep clear of them before the next route, which takes
-  about three hours on 14 threads.
-- Static IR: the early estimate on the latest placement, with the tiles at
-  their sign-off power, is within the top's 1.8% share at every tile and
-  SRAM. Sign-off's own IR needs the routed top.
+  and +15.0 ps. Balancing the branches again after global route was tried
+  and is off (its rounds did not settle). Before detailed routing, the
+  edge pins that lay beside the grid's via landings on the first row's
+  rail (front-end pins, M3) or beside the supply straps (adapter pins, M5)
+  move along their edge to a free track. The detailed route then ended
+  with 2 violations, between one net and T5's top edge
+  (`build/top_grt4`, flow a8bdd4c, 3 h 29 min on 14 threads).
+- Top sign-off, first whole run (`build/top_so_full`, *Top sign-off*):
+  setup at SS misses by 90.7 ps on 101 endpoints (the reset's copies to
+  the end tiles and other 900 um paths), output setup by 19.3 ps, hold at
+  FF by 7.9 ps on 12 endpoints, and 72 pins are over the 320 ps slew limit.
+  A timing ECO stage on the routed database from sign-off's parasitics
+  (`make -f flow/top/route_flow.mk eco`) is written and not yet run. `lvs`
+  passes (metal traced to pins; ASAP7 has no device-level deck), as do
+  `power`, `grid`, `equiv`, `gatesim` and the bench.
+- Static IR: `VDD` passes; `VSS` reads 5.83% on the front-end band's top
+  rail under T6 and T7, where the parent's M5 straps stop short of the
+  tiles and the rail has no via stack. The drop at every tile and SRAM is
+  within the 1.8% share (worst T2, 1.317%).
+- Flat timing of the routed top with every tile copy: the tiles' `cfg_`
+  returns miss setup at SS at six tiles (worst -123.6 ps, T0); everything
+  else passes in both modes at both corners.
 - The front end is not given the clock phase that the `fe_` budgets count
   from (design review S2), listed in `signoff/pending`.
 - The 24-bit counter saturation is tested only by a long run outside the
@@ -134,6 +147,7 @@ on every level. Other targets:
 | `make scan-tile`, `make scan-top` | scan flush through every chain of a level's netlist (Icarus) |
 | `make top-place`, `make top` | the top's flow through placement, or to GDS (routing on `ROUTE_CORES`, 14 threads; detailed routing alone takes about three hours) |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the project's own scripts |
+| `make -f flow/top/route_flow.mk drc-fix`, `eco` | routing ECO (reroutes the nets of the router's last violations) and timing ECO (slew, setup and hold repair from sign-off's parasitics) on a routed top, each in a folder of its own, then finish and GDS there; neither has run yet |
 
 A stage is redone when the content of its inputs changes. Results go under
 `build/`.
