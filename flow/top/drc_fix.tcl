@@ -11,33 +11,8 @@ load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
 
 # nets named by the router's final report
-if {![file exists $::env(DRC_REPORT)]} {
-  error "drc_fix: no report $::env(DRC_REPORT)"
-}
-set nets [dict create]
-set violations 0
-set stream [open $::env(DRC_REPORT)]
-while {[gets $stream line] >= 0} {
-  if {[string match "violation type:*" $line]} {
-    incr violations
-  }
-  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-    foreach source [split [string trim $sources]] {
-      if {[regexp {^net:(.+)$} $source -> name]} {
-        set name [string map {\\ {}} $name]
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-          error "drc_fix: net $name of the report is not in the database"
-        }
-        if {![$net isSpecial]} {
-          dict set nets $name $net
-        }
-      }
-    }
-  }
-}
-close $stream
-utl::info FLW 70 "$violations violations in the router's report, [dict size $nets] signal nets named."
+source [file join [file dirname [info script]] drc_nets.tcl]
+set nets [drc_nets $block $::env(DRC_REPORT)]
 
 # edge pins, and the nets of pins that move
 set pins_before [dict create]

@@ -2,9 +2,12 @@
 # sign-off's extracted parasitics of the same layout (one SPEF a corner),
 # repair of slew and load, then of setup and hold; legalization of the new
 # and resized cells only; the changed nets' wires are removed and routed
-# again, filler cells go back, and the result is written as this folder's
-# 5_route.odb, which the flow's finish and GDS steps take up.
+# again, together with the nets that the router's final report names; the
+# band's top VSS rail gets its links under the tiles (band_rail.tcl); filler
+# cells go back, and the result is written as this folder's 5_route.odb,
+# which the flow's finish and GDS steps take up.
 #
+# ECO_DRC_REPORT: the detailed router's final report of the routed top
 # ECO_SPEF_SS, ECO_SPEF_FF: sign-off's parasitics of the routed top
 # ECO_SETUP_MARGIN, ECO_HOLD_MARGIN: ps kept above zero by the repair
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -87,18 +90,29 @@ foreach inst [$block getInsts] {
     }
   }
 }
+utl::info FLW 62 "[llength $changed] cells new or resized, [dict size $nets] of their nets to route again."
+source [file join [file dirname [info script]] drc_nets.tcl]
+set nets [dict merge $nets [drc_nets $block $::env(ECO_DRC_REPORT)]]
 foreach {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 62 "[llength $changed] cells new or resized, [dict size $nets] nets to route again."
+utl::info FLW 64 "[dict size $nets] nets to route again."
+
+# links on free M3 tracks only, so no routed wire needs to move for them
+source [file join [file dirname [info script]] band_rail.tcl]
+band_rail::link
+band_rail::check 5.4
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 set_thread_count $::env(NUM_CORES)
 log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 utl::info FLW 63 "Placement violations after fill [check_placement -verbose]."

@@ -17,3 +17,8 @@ foreach obstruction [$block getObstructions] {
   }
 }
 puts "removed $removed M6 blockages over the tiles"
+
+# the band's top VSS rail, which no strap reaches under the tiles
+source [file join [file dirname [info script]] band_rail.tcl]
+band_rail::link
+band_rail::check 5.4

@@ -67,7 +67,9 @@ drc-fix:
 
 # Timing ECO of the routed top (eco.tcl) in a folder of its own, from
 # ROUTE_WORK's routed database and the parasitics that sign-off extracted
-# from its layout, then finish and GDS there. Sign-off of the result:
+# from its layout, with the nets of the router's final report routed again
+# and the band's top VSS rail linked under the tiles; then finish and GDS
+# there. Sign-off of the result:
 # make -f flow/top/route_flow.mk signoff ROUTE_WORK=<ECO_WORK>.
 ECO_WORK ?= $(ROUTE_WORK)_eco
 ECO_SPEF_DIR ?= build/top_so_full/parasitics
@@ -81,6 +83,7 @@ eco:
 	$(ORFS) WORK_HOME=$(abspath $(ECO_WORK)) TILE_VIEWS=$(abspath $(ECO_WORK))/tile_views \
 	  ECO_SPEF_SS=$(abspath $(ECO_SPEF_DIR))/SS.spef ECO_SPEF_FF=$(abspath $(ECO_SPEF_DIR))/FF.spef \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_DRC_REPORT=$(abspath $(ROUTE_WORK))/reports/asap7/ltm_top/base/5_route_drc.rpt \
 	  run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS) WORK_HOME=$(abspath $(ECO_WORK)) TILE_VIEWS=$(abspath $(ECO_WORK))/tile_views do-finish do-gds
 
