@@ -88,9 +88,11 @@ eco:
 	$(ORFS) WORK_HOME=$(abspath $(ECO_WORK)) TILE_VIEWS=$(abspath $(ECO_WORK))/tile_views do-finish do-gds
 
 # whole sign-off of the routed top, on this folder's databases
+# (SIGNOFF_ARGS=--record renews runs/signoff.csv)
 SIGNOFF_OUT ?= build/top_so_full
+SIGNOFF_ARGS ?=
 signoff:
-	signoff run signoff/ltm_top.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) \
+	signoff run signoff/ltm_top.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
 	  -D top=$(RESULTS) -D tile=$(VIEWS) -D tile_views=$(VIEWS)
 
 # Flat timing of the tiles' inner edges, the routed top with every tile copy's
