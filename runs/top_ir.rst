@@ -225,3 +225,58 @@ The worst drop in the parent's cells is 1.021% on VDD and 1.186% on VSS, and
 1.276% and 1.482% at 1.25 times the power. The feed points in
 ``signoff/ltm_top.toml`` were written again from this floorplan by
 ``flow/ir/bumps.tcl`` (420 on VDD, 399 on VSS).
+
+Routed top: the band's top VSS rail
+-----------------------------------
+
+The first whole sign-off of the routed top (``build/top_so_full``, run
+record *Top sign-off*) read 5.83% (40.8 mV) on ``VSS``. All 384 nodes over
+1.8% lay on the front-end band's top rail (y = 2.43 um, M1 and M2
+followpins) under T6 and T7. The parent's M5 straps end with their stack
+on the rail at y = 1.89 um; the next stack, on the 2.43 um rail, would
+come within the spacing of the tiles' blockage (tile outline at
+y = 2.484 um), and the grid has none there. Under every tile the rail
+drew its current from the channels and the center block, up to 121 um
+away. A probe on ``build/top_grt4``'s ``6_final.odb`` found the rail's
+widest stretch without a ``VSS`` cut 244.7 um long, across T0 and T1.
+
+``flow/top/band_rail.tcl`` joins that rail to the ``VSS`` rail below it
+(y = 1.89 um, fed at every strap) with short M3 links: a 0.018 um wire
+from one rail to the other with a ``VIA23`` cut on each, about every
+2.7 um where the rail has no feed within 1.35 um, each on the nearest M3
+track (within 1 um) on which no shape of any net lies, its neighbouring
+tracks included, between the rails and 0.031 um (M3's end-to-end spacing)
+beyond them. A link ends 0.040 um below the tiles' outline. Routed wires
+therefore stay where they are. ``band_rail::check`` fails when any stretch
+of the rail lies more than 5.4 um from a feed (a rail end 2.7 um).
+
+- On ``build/top_grt4``'s routed database before the links, the check
+  fails: ``8 gaps over 5.4 um``, widest 244.668 um.
+- With the links (359 added, no target without a free track, 19 s) it
+  passes: 722 feeds, widest gap 4.986 um. A second call adds none.
+- On the same floorplan without routing (``2_floorplan.odb``) it also adds
+  359 links and passes. ``pdn_post.tcl`` now adds them in every floorplan,
+  and the timing ECO (``flow/top/eco.tcl``) adds them on a routed top that
+  lacks them.
+
+``signoff run signoff/ltm_top.toml --only ir`` on a scratch copy of the
+routed top with the links (``build/so_ir_try``, 1,291 s, power from the
+same workload) then read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Drop (%)
+     - Drop (mV)
+     - Worst node
+   * - VDD
+     - 1.091
+     - 7.64
+     - inside T1 (187.299, 31.461)
+   * - VSS
+     - 1.317
+     - 9.22
+     - inside T2 (313.875, 31.077)
+
+Both are within 1.8%, and the worst node of each now lies inside a tile.

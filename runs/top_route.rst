@@ -736,14 +736,88 @@ PICTURE_NAME=top_routed TOP_WORK=build/top_grt4``), folded into four rows
 as the placement picture; at 0.2 um a pixel the wiring shows as the grey
 of the rows.
 
+Timing ECO, first attempt
+-------------------------
+
+``make -f flow/top/route_flow.mk eco ROUTE_WORK=build/top_grt4
+NUM_CORES=12`` (flow a821343, folder ``build/top_grt4_eco``) loaded the
+routed top with sign-off's parasitics of it (``build/top_so_full``) and
+repaired, by its own figures on those parasitics and estimates for new
+nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Changes
+   * - before
+     - -90.7
+     - -1,972.2
+     - -7.9
+     -
+   * - ``repair_design``
+     - -90.7
+     - -1,790.6
+     - -7.9
+     - 44 slew misses: 38 buffers in 42 nets, 3 cells resized
+   * - ``repair_timing -setup``, margin 5 ps
+     - not printed
+     - not printed
+     - not printed
+     - 123 endpoints: 98 cells resized (29 larger, 69 to another Vt), pins swapped on 4
+   * - ``repair_timing -hold``, margin 5 ps
+     - +5.3
+     - 0
+     - +5.1
+     - 34 endpoints: 37 hold buffers
+
+Legalization moved only the 156 new or resized cells; their 303 nets and
+the net of the router's last two violations lost their wires, and
+``band_rail.tcl`` added its 359 links (run record *Top early static IR
+drop*, section *Routed top: the band's top VSS rail*). The detailed
+router then routed the whole design again, not just those nets: its track assignment covered 260,870 vertical and 193,689
+horizontal wire pieces, as many as in the first route (260,500 and
+193,422). Iteration 0 ended with 5,683 violations after 59 min (the first
+route: 23,928 after 50 min on 14 threads), iteration 1 with 1,168 after
+70 min. Three minutes into iteration 2 (2 h 20 min of routing, peak
+36.9 GB) the router stopped with ``DRT-1231``: the ``SE`` pin of
+``command_rdata[2]``'s flop, at (961.524, 61.560) um in the center block,
+had no access point. No edit touched that flop; a new hold buffer
+(``hold36200``) stands 4.8 um away in the row below.
+
+Three changes to ``eco.tcl`` followed, none of them yet run through
+routing:
+
+- The cells within 1 um of an edited cell, in its row and the rows above
+  and below, have their nets routed again too. On the same database (a
+  scratch copy of the stage up to the router, ``build/eco_cut``) that adds
+  1,073 cells and brings the nets to route again to 2,202, the flop's
+  ``SE`` net among them.
+- The stage writes ``5_4_eco_unrouted.odb`` before the router, to start
+  the routing again from.
+- ``load_design`` leaves the flow's don't-use list out, and the run took
+  ``HB4xp67`` cells (barred by the flow's ``*xp*`` entry) for its hold
+  buffers. The stage now sets the list itself. With it, the same scratch
+  run up to the router took 45 hold buffers and read the same figures
+  (+5.3 ps, TNS 0, hold +5.1 ps), with 164 cells new or resized and 2,291
+  nets to route again.
+
+Since the router routes the whole top again, the stage costs about as
+much as the first detailed route (3 h or more on 12 to 14 threads) and
+is run at the start of a working period, with sign-off (about 1.5 h)
+after it.
+
 Open
 ----
 
-- The last two router violations (``res_data[187]`` at T5's top edge), and
-  the adapter pins' clearance on M5 for the next route: ``flow/top/drc_fix.tcl``
-  (``make -f flow/top/route_flow.mk drc-fix``) reroutes the nets that the
-  router's final report names and those of pins that move again, and is
-  not yet run.
+- The last two router violations (``res_data[187]`` at T5's top edge): the
+  timing ECO routes that net again (section above), and is not yet run to
+  its end. ``flow/top/drc_fix.tcl`` (``make -f flow/top/route_flow.mk
+  drc-fix``), which also moves the adapter pins to the M5 clearance of
+  0.084 um, is not yet run.
 - Timing, slew and the ``VSS`` drop of the routed top (run record *Top
   sign-off*).
 - Balancing the clock branches again after global route did not converge

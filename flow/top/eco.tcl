@@ -14,6 +14,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
+# load_design leaves the flow's don't-use list out (the first run of this
+# stage took HB4xp67 for its hold buffers)
+set_dont_use $::env(DONT_USE_CELLS)
 
 foreach {corner spef} [list wc $::env(ECO_SPEF_SS) bc $::env(ECO_SPEF_FF)] {
   if {![file exists $spef]} {
@@ -91,6 +94,57 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 62 "[llength $changed] cells new or resized, [dict size $nets] of their nets to route again."
+
+# The first run of this stage on the routed top stopped in the router's
+# third iteration (DRT-1231: command_rdata[2]'s flop had lost the access
+# point of its SE pin, a net that no edit touched). Cells beside an edited
+# cell, in its row and the rows above and below and within 1 um, also have
+# their nets routed again, so that their pins are reached afresh.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+set edited [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master x y
+    if {$master eq [[$inst getMaster] getName] && [list $x $y] eq [$inst getLocation]} {
+      continue
+    }
+  }
+  set box [$inst getBBox]
+  dict lappend edited [expr {[$box yMin] / $row_height}] [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  set near 0
+  foreach r [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+    if {![dict exists $edited $r]} {
+      continue
+    }
+    foreach span [dict get $edited $r] {
+      if {[$box xMax] >= [lindex $span 0] && [$box xMin] <= [lindex $span 1]} {
+        set near 1
+        break
+      }
+    }
+    if {$near} {
+      break
+    }
+  }
+  if {!$near || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  incr neighbours
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+utl::info FLW 65 "$neighbours cells beside them; [dict size $nets] nets with theirs."
 source [file join [file dirname [info script]] drc_nets.tcl]
 set nets [dict merge $nets [drc_nets $block $::env(ECO_DRC_REPORT)]]
 foreach {name net} $nets {
@@ -106,6 +160,9 @@ source [file join [file dirname [info script]] band_rail.tcl]
 band_rail::link
 band_rail::check 5.4
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# a database to start the routing again from
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
 
 set_thread_count $::env(NUM_CORES)
 log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \

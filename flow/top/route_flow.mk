@@ -21,7 +21,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) TILE_VIEWS=$(VIEWS) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*"
 
-.PHONY: seed cts grt route finish gds drc-fix eco signoff flat ir-report checks handoff
+.PHONY: seed cts grt route finish gds drc-fix eco rail-links signoff flat ir-report checks handoff
 
 # placement with its scan chain report, tile views and the tile's routed
 # layout they were written from
@@ -86,6 +86,18 @@ eco:
 	  ECO_DRC_REPORT=$(abspath $(ROUTE_WORK))/reports/asap7/ltm_top/base/5_route_drc.rpt \
 	  run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS) WORK_HOME=$(abspath $(ECO_WORK)) TILE_VIEWS=$(abspath $(ECO_WORK))/tile_views do-finish do-gds
+
+# The band rail's links (rail_links.tcl) on a finished top that lacks them,
+# in a folder of its own, then the GDS there.
+LINKS_WORK ?= $(ROUTE_WORK)_links
+rail-links:
+	rm -rf $(LINKS_WORK)
+	mkdir -p $(LINKS_WORK)
+	cp -rp $(ROUTE_WORK)/results $(ROUTE_WORK)/objects $(ROUTE_WORK)/reports $(ROUTE_WORK)/tile_views $(LINKS_WORK)/
+	rm -f $(LINKS_WORK)/results/asap7/ltm_top/base/6_final.gds
+	$(ORFS) WORK_HOME=$(abspath $(LINKS_WORK)) TILE_VIEWS=$(abspath $(LINKS_WORK))/tile_views \
+	  run RUN_SCRIPT=$(CURDIR)/flow/top/rail_links.tcl RUN_LOG_NAME_STEM=6_4_rail_links
+	$(ORFS) WORK_HOME=$(abspath $(LINKS_WORK)) TILE_VIEWS=$(abspath $(LINKS_WORK))/tile_views do-gds
 
 # whole sign-off of the routed top, on this folder's databases
 # (SIGNOFF_ARGS=--record renews runs/signoff.csv)
