@@ -135,7 +135,8 @@ TOP_MK := $(MAKE) -j1 --no-print-directory -f flow/top/top.mk
 TOP_RESULTS := build/top/results/asap7/ltm_top/base
 
 tile-views:
-	$(TOP_MK) views TILE_ODB=$(TILE_RESULTS)/6_final.odb TILE_VIEWS=build/tile_views
+	$(TOP_MK) views TILE_ODB=$(TILE_RESULTS)/6_final.odb TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
+	  TILE_VIEWS=build/tile_views
 
 top-synth:
 	$(TOP_MK) synth

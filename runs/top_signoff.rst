@@ -285,6 +285,71 @@ T3 and T4 meet it (+73.3 and +53.7 ps). Every other group passes in
 at SS and FF. The worst hold in ``func`` at FF is +21.9 ps (T6's
 ``res_data[13]`` into ``sign_word[205]``).
 
+The tile's views against flat timing
+------------------------------------
+
+A path report of the worst flat miss (``report_checks -through
+u_tile_0/cfg_rdata[6]``, ``func`` at SS, the same netlists and SPEFs as
+``build/top_grt4_flat``) against the same path in sign-off's report
+(``build/top_so_full``, timed with the tile's Liberty view):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Flat (ps)
+     - View (ps)
+   * - T0's ``clk_core`` pin
+     - 635.9
+     - 634.3
+   * - T0's ``cfg_rdata[6]`` pin
+     - 975.3
+     - 932.8
+   * - tile pin to pin
+     - 339.4
+     - 298.5
+   * - slack
+     - -123.6
+     - -80.7
+
+Inside the tile the path is the clock tree and gate (237.6 ps), the
+flop's clock to ``QN`` (65.5 ps), an inverter and the output buffer; the
+parent's part after the pin is the same in both (repeaters ``place26721``
+to ``place26715``). The view was 41 ps early. ``make tile-views`` wrote
+the views with the tile's wires estimated from placement: it gave
+``flow/abstract/write_lib.tcl`` no SPEF, so the script fell back to
+``estimate_parasitics -placement``. Written from the routed tile's
+extracted SPEF (``build/tile_views_spef``, now what ``make tile-views``
+does), the views put every output of the tile later:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Outputs later by (ps)
+     - Worst output
+     - Setup and hold tables of the inputs, change (ps)
+   * - SS
+     - 6.6 to 45.4
+     - ``fe_cmp_phase[15]``
+     - -43.5 to +52.5
+   * - TT
+     - 6.4 to 34.0
+     - ``fe_cmp_phase[15]``
+     - -32.2 to +40.4
+   * - FF
+     - 5.8 to 27.3
+     - ``fe_cmp_phase[16]``
+     - -24.8 to +34.1
+
+(first entry of each table, at the smallest slew and load, compared by a
+short script over both files). At SS, ``cfg_rdata[6]``'s first entry went
+from 284.3 to 318.6 ps. The layout of the top was placed, routed and
+repaired, and had its first sign-off, with the old views, so its timing at
+the tile's edges is optimistic by up to this much; the flat figures above
+are the ones to trust there. The timing ECO takes the new views
+(``ECO_TILE_VIEWS``).
+
 Scan
 ----
 

@@ -17,7 +17,8 @@
 # spacing (0.031 um) beyond them, so that no routed wire has to move. The
 # link ends 0.040 um below the tiles' outline, clear of their M3 blockage
 # by more than the end-to-end spacing. Feeds already on the rail count, so
-# running the procedure again adds nothing.
+# running the procedure again adds nothing. With the wire drawn up to the
+# landing's top, check_placement failed 'Blocked layers' on T1 to T6.
 namespace eval band_rail {
   variable pitch 2.7
   variable search 1.0
@@ -213,8 +214,12 @@ proc band_rail::link {} {
         incr missed
         continue
       }
+      # the wire stops at the top rail's centre, the cut's landing covers
+      # the rest: the detailed placer marks every row that an upright M2 or
+      # M3 supply wire enters as blocked on that layer, and the row above
+      # the rail holds the tiles' edge
       odb::dbSBox_create $swire $m3 [expr {$chosen - $half_width}] [expr {$low_y - $landing}] \
-        [expr {$chosen + $half_width}] [expr {$top_y + $landing}] STRIPE
+        [expr {$chosen + $half_width}] $top_y STRIPE
       odb::dbSBox_create $swire $via $chosen $low_y STRIPE
       odb::dbSBox_create $swire $via $chosen $top_y STRIPE
       lappend feeds $chosen

@@ -75,10 +75,16 @@ ECO_WORK ?= $(ROUTE_WORK)_eco
 ECO_SPEF_DIR ?= build/top_so_full/parasitics
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 5
+# ECO_TILE_VIEWS: a folder whose Liberty views of the tile replace the
+# seeded ones (the views that the top was routed with came from placement
+# estimates of the tile's wires)
+ECO_TILE_VIEWS ?=
 eco:
 	rm -rf $(ECO_WORK)
 	mkdir -p $(ECO_WORK)
 	cp -rp $(ROUTE_WORK)/results $(ROUTE_WORK)/objects $(ROUTE_WORK)/reports $(ROUTE_WORK)/tile_views $(ECO_WORK)/
+	$(if $(ECO_TILE_VIEWS),cp -p $(ECO_TILE_VIEWS)/ltm_tile_ss.lib $(ECO_TILE_VIEWS)/ltm_tile_tt.lib \
+	  $(ECO_TILE_VIEWS)/ltm_tile_ff.lib $(ECO_WORK)/tile_views/)
 	rm -f $(ECO_WORK)/results/asap7/ltm_top/base/6_*
 	$(ORFS) WORK_HOME=$(abspath $(ECO_WORK)) TILE_VIEWS=$(abspath $(ECO_WORK))/tile_views \
 	  ECO_SPEF_SS=$(abspath $(ECO_SPEF_DIR))/SS.spef ECO_SPEF_FF=$(abspath $(ECO_SPEF_DIR))/FF.spef \
@@ -88,12 +94,16 @@ eco:
 	$(ORFS) WORK_HOME=$(abspath $(ECO_WORK)) TILE_VIEWS=$(abspath $(ECO_WORK))/tile_views do-finish do-gds
 
 # The band rail's links (rail_links.tcl) on a finished top that lacks them,
-# in a folder of its own, then the GDS there.
+# in a folder of its own, then the GDS there; LINKS_TILE_VIEWS as
+# ECO_TILE_VIEWS above.
 LINKS_WORK ?= $(ROUTE_WORK)_links
+LINKS_TILE_VIEWS ?=
 rail-links:
 	rm -rf $(LINKS_WORK)
 	mkdir -p $(LINKS_WORK)
 	cp -rp $(ROUTE_WORK)/results $(ROUTE_WORK)/objects $(ROUTE_WORK)/reports $(ROUTE_WORK)/tile_views $(LINKS_WORK)/
+	$(if $(LINKS_TILE_VIEWS),cp -p $(LINKS_TILE_VIEWS)/ltm_tile_ss.lib $(LINKS_TILE_VIEWS)/ltm_tile_tt.lib \
+	  $(LINKS_TILE_VIEWS)/ltm_tile_ff.lib $(LINKS_WORK)/tile_views/)
 	rm -f $(LINKS_WORK)/results/asap7/ltm_top/base/6_final.gds
 	$(ORFS) WORK_HOME=$(abspath $(LINKS_WORK)) TILE_VIEWS=$(abspath $(LINKS_WORK))/tile_views \
 	  run RUN_SCRIPT=$(CURDIR)/flow/top/rail_links.tcl RUN_LOG_NAME_STEM=6_4_rail_links

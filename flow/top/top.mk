@@ -30,10 +30,15 @@ $(VIEWS)/ltm_tile.lef: $(TILE_ODB) flow/abstract/write_lef.tcl
 LIB_CORNER_ss := WC
 LIB_CORNER_tt := TC
 LIB_CORNER_ff := BC
-$(VIEWS)/ltm_tile_%.lib: $(TILE_ODB) flow/abstract/write_lib.tcl flow/abstract/ltm_tile_model.sdc
+# A routed tile's views take its extracted parasitics (TILE_SPEF); without
+# them the wires are estimated from placement, which read the routed tile's
+# cfg_rdata[6] 34 ps early at SS.
+TILE_SPEF ?=
+$(VIEWS)/ltm_tile_%.lib: $(TILE_ODB) $(TILE_SPEF) flow/abstract/write_lib.tcl flow/abstract/ltm_tile_model.sdc
 	mkdir -p $(VIEWS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract/write_lib.tcl RUN_LOG_NAME_STEM=views_$* \
 	  TILE_ODB=$(TILE_DATABASE) MODEL_SDC=$(CURDIR)/flow/abstract/ltm_tile_model.sdc \
+	  TILE_SPEF=$(if $(TILE_SPEF),$(abspath $(TILE_SPEF))) \
 	  LIB_OUT=$@ LIB_NAME=ltm_tile_$* CORNER_LIBS='$$($(LIB_CORNER_$*)_NLDM_LIB_FILES)'
 
 check-views:
