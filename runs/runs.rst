@@ -162,3 +162,25 @@ placement parasitics and ideal clocks.
      - 2 (router's final report)
      - 944,497 um; 619,693 vias
      - *Top clock tree and routing*, *Top sign-off*
+   * - top ``build/top_grt4_links2``, band rail's links, routed tile's views
+     - ``ltm_top``
+     - dce6129 (flow f6c22f3)
+     - routed, GDS; whole sign-off ``build/top_so_links2``
+     - -119.6 (sign-off, SS)
+     - -2,767
+     - -12.5 (sign-off, FF)
+     - 0
+     - 2 (router's final report, as ``build/top_grt4``)
+     - as ``build/top_grt4``; 359 M3 links added
+     - *Top sign-off*, *Top early static IR drop*
+   * - top ``build/top_grt4_eco``, timing ECO, old views
+     - ``ltm_top``
+     - dce6129 (flow a821343)
+     - detailed route stopped in iteration 2 (DRT-1231)
+     - +5.3 (ECO's own estimate)
+     - 0
+     - +5.1 (ECO's own estimate)
+     - --
+     - 1,168 (iteration 1)
+     - 156 cells new or resized
+     - *Top clock tree and routing*

@@ -357,18 +357,77 @@ Scan
 all 37 chains of the routed top's netlist with the routed tile's:
 ``SCAN PASS`` (run record *Scan flush*).
 
+Second whole run: the band rail's links and the routed tile's views
+-------------------------------------------------------------------
+
+The layout is ``build/top_grt4`` with the band rail's links added on the
+finished database and the GDS written again (``make -f
+flow/top/route_flow.mk rail-links ROUTE_WORK=build/top_grt4
+LINKS_WORK=build/top_grt4_links2 LINKS_TILE_VIEWS=build/tile_views``,
+flow f6c22f3; no wire moved), with the tile's views written from the
+routed tile's SPEF. ``make -f flow/top/route_flow.mk signoff
+ROUTE_WORK=build/top_grt4_links2 SIGNOFF_OUT=build/top_so_links2
+NUM_CORES=12 SIGNOFF_ARGS=--record``, configuration f6c22f3:
+
+VERDICT_PLACEHOLDER
+
+A first run on the links as first drawn (``build/top_grt4_links``, the M3
+wire up to the top of the cut's landing) failed ``placement``:
+``check_placement`` reported ``Blocked layers`` on T1 to T6. The detailed
+placer marks every row that an upright M2 or M3 supply wire enters as
+blocked on that layer, and the wire reached 0.014 um into the row whose
+top part holds the tiles' lower edge; with the links under T1 removed in a
+scratch copy, T1 left the list. The wire now stops at the rail's centre
+and the cut's landing covers the rest, which leaves the metal as it was;
+``check_placement`` passes on ``build/top_grt4_links2``. That first run
+was stopped after ``placement`` and the timing checks.
+
+The timing figures are those of ``--only slack,electrical`` on the same
+layout and views (``build/so_slack_spef``), and move against the first
+whole run only through the views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First whole run (old views)
+     - Routed tile's views
+   * - setup, ``func`` at SS
+     - -90.7 ps, 101 endpoints
+     - -119.6 ps (T0's ``cfg_rdata[6]`` to ``cfg_return_data[6]``), 120 endpoints, 2.767 ns in all
+   * - output setup, SS
+     - -19.3 ps
+     - -19.3 ps (``ad_fail[0]``), 3 endpoints
+   * - hold at FF, both modes
+     - -7.9 ps, 12 endpoints
+     - -12.5 ps (``fe_rx_mon[683]`` into T4), 697 endpoints, 3.102 ns in all
+   * - hold at TT, both modes
+     - pass
+     - -4.1 ps, 64 endpoints
+   * - slew over 320 ps
+     - 72 pins at SS, 26 at TT, 24 at FF
+     - 71 at SS, 26 at TT, 24 at FF (worst ``dwl_mode[7]/D``, 932 ps)
+
+With these views the timing ECO's repair, in a scratch run up to its
+router (``build/eco_cut``, on the first whole run's parasitics), read
+-119.6 ps setup and TNS -2,784 ps before it; after 38 slew buffers, 222
+cells resized for setup (96 larger, 126 to another Vt) on 146 endpoints
+and 479 hold buffers on 466, it read +5.0 ps setup, TNS 0 and +5.0 ps
+hold, with 655 cells new or resized and 4,482 nets to route again
+(neighbours' included).
+
 Open
 ----
 
 - Setup, output setup and hold (``ltm_top:slack``) and slew
-  (``ltm_top:electrical``): a timing ECO on the routed database from
-  sign-off's parasitics (``make -f flow/top/route_flow.mk eco``,
-  ``flow/top/eco.tcl``: slew and load repair, then setup and hold) is
-  written and not yet run.
-- ``VSS`` drop on the band's top rail under the tiles (``ltm_top:ir``): the
-  parent's M5 straps have to reach that rail, or the row below the tiles
-  has to stay free of cells.
-- The flat ``cfg_`` returns at six tiles (``top_flat_timing``).
-- The routing ECO for the router's last two violations
-  (``ltm_top:routing``), and a whole run with ``--record`` on the layout
-  that the ECO stages give (``ltm_top:record``).
+  (``ltm_top:electrical``): the timing ECO (``make -f
+  flow/top/route_flow.mk eco ECO_TILE_VIEWS=build/tile_views``), whose
+  first run stopped in detailed routing (run record *Top clock tree and
+  routing*, section *Timing ECO, first attempt*), is to run to its end,
+  with sign-off after it.
+- The flat ``cfg_`` returns at six tiles (``top_flat_timing``): the views
+  that the layout was built with read the tile's outputs early; the ECO
+  with the new views repairs against the corrected arcs, and the flat run
+  follows it.
+- The router's last two violations (``ltm_top:routing``): the ECO routes
+  that net again.

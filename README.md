@@ -41,10 +41,10 @@ on the typical-only SRAM model, so they are estimates.
 | top clock tree, 888 ps at SS | sign-off slack (the tree stage's own figures are estimates) | tree stage: WNS -58.1 ps, TNS -336 ps, hold +10.1 ps, 7,572 hold buffers; branches within -22.4 and +31.7 ps of the 823.9 ps target before useful skew | *Top clock tree and routing*, `build/top_route`; flow e660132 |
 | top global route | no overflow (R9) | 0 overflow, 1,055,876 um; on its parasitics WNS -65.1 ps, TNS -3,871 ps, hold +7.6 ps before repair, and -7.3 ps, -11.0 ps, +15.0 ps after the flow's repair (475 buffers) | same, `build/top_grt2` and `build/top_grt4`; flow eb05e7a |
 | top detailed route | no violations | 2 router violations after 57 iterations (3 h 29 min on 14 threads), both M3 spacing between one net and T5's top edge; 944,497 um, 619,693 vias, no antenna violation; the edge pins are moved clear of the grid first (453 front-end, 21 adapter pins) | *Top clock tree and routing*, `build/top_grt4`; flow a8bdd4c |
-| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 23 passed; failed structure, crossings (both since listed, and passed again with `--only`), electrical (72 pins over the slew limit) and record (no row yet); open routing (2 violations), ir (VSS 5.83%), slack; `drc` passes on 275 of 1,372 windows, `lvs` passes | *Top sign-off*, `build/top_so_full` on `build/top_grt4`; b006d47 |
-| top timing, routed, 888 ps | sign-off slack | setup at SS -90.7 ps (101 endpoints, TNS -1,955 ps), output setup -19.3 ps, hold at FF -7.9 ps (12 endpoints); 72 pins over the slew limit | same |
-| tile-to-parent paths, flat | positive slack | routed: `cfg_` out misses setup at SS at six tiles, worst -123.6 ps (T0); every other check passes in both modes at SS and FF, worst hold +21.9 ps at FF | *Top sign-off*, `build/top_grt4_flat` |
-| static IR, top share | 1.8% per rail at the workload's power | sign-off: VDD passes, VSS 5.83% on the band's top rail under T6 and T7 (no via stack there); at each tile and SRAM within 1.8%, worst T2 1.317% (VSS), bank 19 0.406% | *Top sign-off*, `build/top_so_full` |
+| top sign-off, whole run | SIGNOFF PASS | SO_VERDICT | *Top sign-off*, section *Second whole run*, `build/top_so_links2` on `build/top_grt4_links2`; f6c22f3 |
+| top timing, routed, 888 ps | sign-off slack | with the routed tile's views: setup at SS -119.6 ps (120 endpoints, TNS -2,767 ps), output setup -19.3 ps, hold at FF -12.5 ps (697 endpoints) and at TT -4.1 ps; 71 pins over the slew limit at SS (the first whole run, with views from placement estimates: -90.7 ps, -7.9 ps, 72 pins) | same |
+| tile-to-parent paths, flat | positive slack | routed: `cfg_` out misses setup at SS at six tiles, worst -123.6 ps (T0); every other check passes in both modes at SS and FF, worst hold +21.9 ps at FF; the tile's old views read T0's `cfg_rdata[6]` 41 ps early | *Top sign-off*, `build/top_grt4_flat` |
+| static IR, top share | 1.8% per rail at the workload's power | sign-off: VDD 1.091%, VSS 1.317% (both inside tiles), with M3 links feeding the band's top VSS rail under the tiles (was VSS 5.83% without them) | *Top early static IR drop*, section *Routed top: the band's top VSS rail*; `build/top_so_links2` |
 | absorption | at most 96 cycles | 27 cycles | bench, workload run; dce6129 |
 | settings loop | at most 9 cycles | 8 cycles | bench, train run; dce6129 |
 | bench | BENCH PASS, under 40 s | 10 runs pass, about 33 s | bench at both levels; 9f66867 |
@@ -54,9 +54,11 @@ on the typical-only SRAM model, so they are estimates.
 
 ## Status
 
-The tile is signed off (SIGNOFF PASS). The top is routed to GDS and has had
-its first whole sign-off run (SIGNOFF FAIL, 23 checks passed, `drc` and `lvs` among them); its timing, slew and
-`VSS` drop are open, listed in `signoff/pending` with their figures.
+The tile is signed off (SIGNOFF PASS). The top is routed to GDS; its latest
+whole sign-off run (STATUS_VERDICT) leaves its timing, slew and the router's
+last two violations open, listed in `signoff/pending` with their figures.
+Its drop now passes. The figures below come from flow commit f6c22f3 unless
+a line says otherwise.
 
 The RTL is frozen at commit dce6129. After the freeze an RTL change needs a
 reason from a report, a review or a failing test. The outlines that 58% tile
@@ -64,7 +66,9 @@ utilization set are a tile of 121.446 x 60.480 um and a strip of
 1950.534 x 69.660 um.
 
 - Rebuild: on a new machine, `make tile`, `make tile-views` and
-  `make top-place` from a clean checkout gave the same tile (setup slack
+  `make top-place` from a clean checkout (before f6c22f3, which writes the
+  views from the routed tile's SPEF and adds the band rail's links to the
+  floorplan) gave the same tile (setup slack
   +30.26 ps in its final report, SIGNOFF PASS again with the same figures)
   and the same placement (57,463 placed, WNS +0.9 ps) as the runs that the
   table names.
@@ -93,20 +97,38 @@ utilization set are a tile of 121.446 x 60.480 um and a strip of
   with 2 violations, between one net and T5's top edge
   (`build/top_grt4`, flow a8bdd4c, 3 h 29 min on 14 threads).
 - Top sign-off, first whole run (`build/top_so_full`, *Top sign-off*):
-  setup at SS misses by 90.7 ps on 101 endpoints (the reset's copies to
-  the end tiles and other 900 um paths), output setup by 19.3 ps, hold at
-  FF by 7.9 ps on 12 endpoints, and 72 pins are over the 320 ps slew limit.
-  A timing ECO stage on the routed database from sign-off's parasitics
-  (`make -f flow/top/route_flow.mk eco`) is written and not yet run. `lvs`
-  passes (metal traced to pins; ASAP7 has no device-level deck), as do
-  `power`, `grid`, `equiv`, `gatesim` and the bench.
-- Static IR: `VDD` passes; `VSS` reads 5.83% on the front-end band's top
-  rail under T6 and T7, where the parent's M5 straps stop short of the
-  tiles and the rail has no via stack. The drop at every tile and SRAM is
-  within the 1.8% share (worst T2, 1.317%).
+  setup at SS missed by 90.7 ps on 101 endpoints, hold at FF by 7.9 ps,
+  72 pins over the 320 ps slew limit, and `VSS` dropped 5.83%.
+- Static IR: the parent's M5 straps end with their stack on the rail
+  below the front-end band's top rail, so under the tiles that rail had
+  no feed for up to 121 um. Short M3 links with a V2 cut on each rail
+  (`flow/top/band_rail.tcl`, 359 of them, on free tracks only) now join it
+  to the rail below, in every new floorplan and on the routed top
+  (`rail-links`, `eco`). The drop is VDD 1.091% and VSS 1.317%, both
+  inside tiles (`build/top_so_links2`).
+- Tile views: `make tile-views` had written the tile's Liberty views with
+  its wires estimated from placement; against flat timing they read T0's
+  `cfg_rdata[6]` 41 ps early. They now come from the routed tile's SPEF
+  (outputs 6 to 45 ps later at SS). The top was placed, routed and
+  repaired with the old views. With the new ones sign-off reads setup at
+  SS -119.6 ps (120 endpoints), hold at FF -12.5 ps (697 endpoints, tile
+  inputs) and at TT -4.1 ps, output setup -19.3 ps, and 71 pins over the
+  slew limit.
+- Timing ECO (`make -f flow/top/route_flow.mk eco`): slew, setup and hold
+  repair on sign-off's parasitics, legalization of the changed cells
+  only, then detailed routing. Its first run (old views) reached its own
+  estimate of +5.3 ps setup and +5.1 ps hold, but the router routed the
+  whole top again and stopped after 2 h 20 min with DRT-1231 on a flop
+  that no edit touched. The stage now also reroutes the nets of cells
+  beside each edited cell, keeps the flow's don't-use list and saves the
+  database before routing. With the new views its repair reads +5.0 ps
+  setup and +5.0 ps hold after 479 hold buffers (run up to the router
+  only). The full run takes about as long as the first detailed route
+  (3 h or more), then sign-off (about 1.5 h).
 - Flat timing of the routed top with every tile copy: the tiles' `cfg_`
-  returns miss setup at SS at six tiles (worst -123.6 ps, T0); everything
-  else passes in both modes at both corners.
+  returns miss setup at SS at six tiles (worst -123.6 ps, T0), the paths
+  that the old views read early; everything else passes in both modes at
+  both corners (`build/top_grt4_flat`).
 - The front end is not given the clock phase that the `fe_` budgets count
   from (design review S2), listed in `signoff/pending`.
 - The 24-bit counter saturation is tested only by a long run outside the
@@ -147,7 +169,7 @@ on every level. Other targets:
 | `make scan-tile`, `make scan-top` | scan flush through every chain of a level's netlist (Icarus) |
 | `make top-place`, `make top` | the top's flow through placement, or to GDS (routing on `ROUTE_CORES`, 14 threads; detailed routing alone takes about three hours) |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the project's own scripts |
-| `make -f flow/top/route_flow.mk drc-fix`, `eco` | routing ECO (reroutes the nets of the router's last violations) and timing ECO (slew, setup and hold repair from sign-off's parasitics) on a routed top, each in a folder of its own, then finish and GDS there; neither has run yet |
+| `make -f flow/top/route_flow.mk drc-fix`, `eco`, `rail-links` | routing ECO (reroutes the nets of the router's last violations), timing ECO (slew, setup and hold repair from sign-off's parasitics, with the router's last violations and the band rail's links; about as long as a detailed route, since the router routes the whole top again) and the band rail's links alone on a finished top, each in a folder of its own, then finish and GDS there; `drc-fix` has not run, `eco` has run up to its detailed route once (stopped there, DRT-1231) |
 
 A stage is redone when the content of its inputs changes. Results go under
 `build/`.
