@@ -369,7 +369,22 @@ routed tile's SPEF. ``make -f flow/top/route_flow.mk signoff
 ROUTE_WORK=build/top_grt4_links2 SIGNOFF_OUT=build/top_so_links2
 NUM_CORES=12 SIGNOFF_ARGS=--record``, configuration f6c22f3:
 
-VERDICT_PLACEHOLDER
+``SIGNOFF FAIL``, 26 checks passed, in 3,922 s on -j 12. The one failure
+is in ``record``. The run wrote the top's 17 figures to
+``runs/signoff.csv`` (setup slack -0.119608 ns, hold slack -0.012501 ns,
+202.632 mW, 944,498 um of wire among them). Its only failing item is
+``nothing fails under the pending row ltm_top:record: remove the row``,
+and the row has been removed. Open (pending): ``routing`` (the router's
+two violations, unchanged), ``slack`` and ``electrical``, with the figures
+below. Among the checks that pass:
+
+- ``ir``: VDD 1.09% (7.63 mV), VSS 1.32% (9.22 mV), both inside tiles;
+- ``placement``;
+- ``lvs`` (metal traced to pins);
+- ``drc`` (the same 275 of 1,372 windows);
+- ``grid``, ``power`` (202.6 mW), ``clocks``, ``sdc``, ``constrained``,
+  ``exceptions``, ``structure``, ``crossings``, ``equiv``, ``gatesim``,
+  ``rtl``, ``mutants``, ``bench`` and ``coverage``.
 
 A first run on the links as first drawn (``build/top_grt4_links``, the M3
 wire up to the top of the cut's landing) failed ``placement``:

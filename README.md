@@ -41,7 +41,7 @@ on the typical-only SRAM model, so they are estimates.
 | top clock tree, 888 ps at SS | sign-off slack (the tree stage's own figures are estimates) | tree stage: WNS -58.1 ps, TNS -336 ps, hold +10.1 ps, 7,572 hold buffers; branches within -22.4 and +31.7 ps of the 823.9 ps target before useful skew | *Top clock tree and routing*, `build/top_route`; flow e660132 |
 | top global route | no overflow (R9) | 0 overflow, 1,055,876 um; on its parasitics WNS -65.1 ps, TNS -3,871 ps, hold +7.6 ps before repair, and -7.3 ps, -11.0 ps, +15.0 ps after the flow's repair (475 buffers) | same, `build/top_grt2` and `build/top_grt4`; flow eb05e7a |
 | top detailed route | no violations | 2 router violations after 57 iterations (3 h 29 min on 14 threads), both M3 spacing between one net and T5's top edge; 944,497 um, 619,693 vias, no antenna violation; the edge pins are moved clear of the grid first (453 front-end, 21 adapter pins) | *Top clock tree and routing*, `build/top_grt4`; flow a8bdd4c |
-| top sign-off, whole run | SIGNOFF PASS | SO_VERDICT | *Top sign-off*, section *Second whole run*, `build/top_so_links2` on `build/top_grt4_links2`; f6c22f3 |
+| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; the one failure is `record`'s pending-row item (`nothing fails under the pending row ltm_top:record`), after the run wrote the top's 17 figures to `runs/signoff.csv` (the row is now removed); open `routing` (2 violations), `slack`, `electrical`; `ir`, `placement`, `lvs` and `drc` (275 of 1,372 windows) pass | *Top sign-off*, section *Second whole run*, `build/top_so_links2` on `build/top_grt4_links2`; f6c22f3 |
 | top timing, routed, 888 ps | sign-off slack | with the routed tile's views: setup at SS -119.6 ps (120 endpoints, TNS -2,767 ps), output setup -19.3 ps, hold at FF -12.5 ps (697 endpoints) and at TT -4.1 ps; 71 pins over the slew limit at SS (the first whole run, with views from placement estimates: -90.7 ps, -7.9 ps, 72 pins) | same |
 | tile-to-parent paths, flat | positive slack | routed: `cfg_` out misses setup at SS at six tiles, worst -123.6 ps (T0); every other check passes in both modes at SS and FF, worst hold +21.9 ps at FF; the tile's old views read T0's `cfg_rdata[6]` 41 ps early | *Top sign-off*, `build/top_grt4_flat` |
 | static IR, top share | 1.8% per rail at the workload's power | sign-off: VDD 1.091%, VSS 1.317% (both inside tiles), with M3 links feeding the band's top VSS rail under the tiles (was VSS 5.83% without them) | *Top early static IR drop*, section *Routed top: the band's top VSS rail*; `build/top_so_links2` |
@@ -55,7 +55,7 @@ on the typical-only SRAM model, so they are estimates.
 ## Status
 
 The tile is signed off (SIGNOFF PASS). The top is routed to GDS; its latest
-whole sign-off run (STATUS_VERDICT) leaves its timing, slew and the router's
+whole sign-off run (SIGNOFF FAIL, 26 checks passed; the only failure was the `record` check's note that the pending row for the missing record had nothing under it, and that row is now removed) leaves its timing, slew and the router's
 last two violations open, listed in `signoff/pending` with their figures.
 Its drop now passes. The figures below come from flow commit f6c22f3 unless
 a line says otherwise.
