@@ -423,6 +423,11 @@ whole run only through the views:
      - 72 pins at SS, 26 at TT, 24 at FF
      - 71 at SS, 26 at TT, 24 at FF (worst ``dwl_mode[7]/D``, 932 ps)
 
+With the new views the worst path's part inside T0 (clock pin to
+``cfg_rdata[6]``) reads 335.0 ps, against 339.4 ps in flat timing and
+298.5 ps with the old view. The verdict lines, that path and the drop
+summary are copied into ``runs/top_signoff_links2.txt``.
+
 With these views the timing ECO's repair, in a scratch run up to its
 router (``build/eco_cut``, on the first whole run's parasitics), read
 -119.6 ps setup and TNS -2,784 ps before it; after 38 slew buffers, 222
