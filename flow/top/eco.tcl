@@ -145,6 +145,64 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 65 "$neighbours cells beside them; [dict size $nets] nets with theirs."
+
+# The router's pin access picks one access pattern for each run of
+# abutting cells in a row (cells with routed pins; taps and gaps end a
+# run), so an edited cell can change the access points of every cell in
+# its run. All nets of such a run are routed again as well.
+proc eco_signal_nets {inst} {
+  set result {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend result $net
+    }
+  }
+  return $result
+}
+set by_row [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [llength [eco_signal_nets $inst]] == 0} {
+    continue
+  }
+  dict lappend by_row [lindex [$inst getLocation] 1] [list [[$inst getBBox] xMin] $inst]
+}
+set run_cells 0
+foreach {y cells} $by_row {
+  set run {}
+  set run_edited 0
+  set end ""
+  foreach cell [concat [lsort -integer -index 0 $cells] [list [list "" ""]]] {
+    lassign $cell x inst
+    if {$x eq "" || $end eq "" || $x > $end} {
+      if {$run_edited} {
+        foreach member $run {
+          incr run_cells
+          foreach net [eco_signal_nets $member] {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+      set run {}
+      set run_edited 0
+    }
+    if {$x eq ""} {
+      break
+    }
+    lappend run $inst
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      set run_edited 1
+    } else {
+      lassign [dict get $before $name] master bx by
+      if {$master ne [[$inst getMaster] getName] || [list $bx $by] ne [$inst getLocation]} {
+        set run_edited 1
+      }
+    }
+    set end [[$inst getBBox] xMax]
+  }
+}
+utl::info FLW 66 "$run_cells cells in runs of abutting cells with an edited one; [dict size $nets] nets with theirs."
 source [file join [file dirname [info script]] drc_nets.tcl]
 set nets [dict merge $nets [drc_nets $block $::env(ECO_DRC_REPORT)]]
 foreach {name net} $nets {

@@ -21,7 +21,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) TILE_VIEWS=$(VIEWS) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*"
 
-.PHONY: seed cts grt route finish gds drc-fix eco rail-links signoff flat ir-report checks handoff
+.PHONY: seed cts grt route finish gds drc-fix eco eco-route rail-links signoff flat ir-report checks handoff
 
 # placement with its scan chain report, tile views and the tile's routed
 # layout they were written from
@@ -91,6 +91,21 @@ eco:
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_DRC_REPORT=$(abspath $(ROUTE_WORK))/reports/asap7/ltm_top/base/5_route_drc.rpt \
 	  run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) WORK_HOME=$(abspath $(ECO_WORK)) TILE_VIEWS=$(abspath $(ECO_WORK))/tile_views do-finish do-gds
+
+# The ECO's routing again (eco_route.tcl), in ECO_WORK, after its router
+# stopped with DRT-1231: from the database written before the router, with
+# the named pins' nets unrouted as well; then finish and GDS. The stopped
+# router's log is kept beside the new one.
+ECO_LOGS = $(ECO_WORK)/logs/asap7/ltm_top/base
+eco-route:
+	test -f $(ECO_WORK)/results/asap7/ltm_top/base/5_4_eco_unrouted.odb
+	if [ -f $(ECO_LOGS)/5_4_eco_route.log ]; then \
+	  mv $(ECO_LOGS)/5_4_eco_route.log $(ECO_LOGS)/5_4_eco_route_stopped.log; \
+	  stopped=$(abspath $(ECO_LOGS))/5_4_eco_route_stopped.log; \
+	else stopped=$(abspath $(ECO_LOGS))/5_4_eco.log; fi; \
+	$(ORFS) WORK_HOME=$(abspath $(ECO_WORK)) TILE_VIEWS=$(abspath $(ECO_WORK))/tile_views \
+	  ECO_STOP_LOGS=$$stopped run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 	$(ORFS) WORK_HOME=$(abspath $(ECO_WORK)) TILE_VIEWS=$(abspath $(ECO_WORK))/tile_views do-finish do-gds
 
 # The band rail's links (rail_links.tcl) on a finished top that lacks them,
