@@ -7,6 +7,10 @@
 #
 # ECO_STOP_LOGS: logs of the stopped routers; each "[ERROR DRT-1231] Pin
 # INST/PIN does not have access point" line names a pin
+# ECO_ROUTE_ALL=1: every signal net loses its wires and is routed anew
+# along its global route guides. The router stops with DRT-1231 when a
+# net's old wire meets a pin in a routing window that none of the pin's
+# new access points lies in; with no old wires it cannot meet that.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_unrouted.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -22,7 +26,7 @@ foreach log $::env(ECO_STOP_LOGS) {
   close $f
 }
 set pins [lsort -unique $pins]
-if {[llength $pins] == 0} {
+if {[llength $pins] == 0 && !([info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL) == 1)} {
   error "eco_route: no DRT-1231 pin in $::env(ECO_STOP_LOGS)"
 }
 
@@ -80,8 +84,19 @@ foreach {name inst} $named {
   }
   utl::info FLW 70 "$name: [expr {$hi - $lo + 1}] cells in its run."
 }
+if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL) == 1} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
 set destroyed 0
+set unguided 0
 foreach {name net} $nets {
+  if {[llength [$net getGuides]] == 0 && [$net getITermCount] + [$net getBTermCount] > 1} {
+    incr unguided
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -89,6 +104,9 @@ foreach {name net} $nets {
   }
 }
 utl::info FLW 71 "[llength $pins] pins named; [dict size $nets] nets, $destroyed of them with wires, to route again."
+if {$unguided > 0} {
+  error "eco_route: $unguided nets to route have no global route guides"
+}
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
 

@@ -96,7 +96,9 @@ eco:
 # The ECO's routing again (eco_route.tcl), in ECO_WORK, after its router
 # stopped with DRT-1231: from the database written before the router, with
 # the named pins' nets unrouted as well; then finish and GDS. The stopped
-# router's log is kept beside the new one.
+# router's log is kept beside the new one. ECO_ROUTE_ALL=1 routes every
+# signal net anew along its guides (see eco_route.tcl).
+ECO_ROUTE_ALL ?= 0
 ECO_LOGS = $(ECO_WORK)/logs/asap7/ltm_top/base
 eco-route:
 	test -f $(ECO_WORK)/results/asap7/ltm_top/base/5_4_eco_unrouted.odb
@@ -105,7 +107,8 @@ eco-route:
 	  stopped=$(abspath $(ECO_LOGS))/5_4_eco_route_stopped.log; \
 	else stopped=$(abspath $(ECO_LOGS))/5_4_eco.log; fi; \
 	$(ORFS) WORK_HOME=$(abspath $(ECO_WORK)) TILE_VIEWS=$(abspath $(ECO_WORK))/tile_views \
-	  ECO_STOP_LOGS=$$stopped run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+	  ECO_STOP_LOGS=$$stopped ECO_ROUTE_ALL=$(ECO_ROUTE_ALL) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 	$(ORFS) WORK_HOME=$(abspath $(ECO_WORK)) TILE_VIEWS=$(abspath $(ECO_WORK))/tile_views do-finish do-gds
 
 # The band rail's links (rail_links.tcl) on a finished top that lacks them,
