@@ -60,6 +60,20 @@ endif
 # repair of slew, load, setup and hold on the global route's parasitics
 export SKIP_INCREMENTAL_REPAIR = 0
 
+# Margins of that repair alone (route_pre_global.tcl sets them for the
+# stage). On the layout of build/top_grt4 the repair ended at setup -7.3 ps
+# and hold +15.0 ps on the route's parasitics, while sign-off on the
+# detailed route's extraction read setup -90.7 ps at SS (the capture
+# branch 111 ps earlier than the launch branch), hold -7.9 ps at FF and 72
+# pins over the 320 ps slew limit (run record "Top sign-off"): the detailed
+# route reads 83 ps later on setup and 23 ps earlier on hold than the
+# global route did. The margins cover most of the setup gap and all of the
+# hold gap; what is left goes to the timing ECO on sign-off's parasitics.
+export GRT_SETUP_SLACK_MARGIN ?= 60
+export GRT_HOLD_SLACK_MARGIN ?= 40
+export GRT_SLEW_MARGIN ?= 20
+export GRT_CAP_MARGIN ?= 20
+
 # detailed route: edge pins moved off the grid's shapes first
 export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/edge_pins.tcl
 

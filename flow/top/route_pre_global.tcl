@@ -65,3 +65,13 @@ utl::info FLW 31 "Placement violations [check_placement -verbose]."
 # M4 tracks through the SRAMs' pins
 source [file join [file dirname [info script]] m4_tracks.tcl]
 m4_tracks_on_sram_pins
+
+# margins of the repair that follows global routing (route.mk)
+foreach {name source} {SETUP_SLACK_MARGIN GRT_SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN GRT_HOLD_SLACK_MARGIN
+  SLEW_MARGIN GRT_SLEW_MARGIN CAP_MARGIN GRT_CAP_MARGIN} {
+  if {![info exists ::env($source)] || ![string is double -strict $::env($source)]} {
+    utl::error FLW 33 "$source is not set to a number."
+  }
+  set ::env($name) $::env($source)
+  utl::info FLW 34 "$name set to $::env($name) for the repair after global routing."
+}
