@@ -184,3 +184,58 @@ placement parasitics and ideal clocks.
      - 1,168 (iteration 1)
      - 156 cells new or resized
      - *Top clock tree and routing*
+   * - top ``build/top_grt4_eco``, timing ECO, routed tile's views, hold margin 10 ps
+     - ``ltm_top``
+     - dce6129 (flow 0ea0120)
+     - detailed route stopped in iteration 2 (DRT-1231)
+     - +5.0 (ECO's own estimate)
+     - 0
+     - +10.0 (ECO's own estimate)
+     - --
+     - 1,435 (iteration 2, at 80%)
+     - 1,415 cells new or resized (1,239 hold buffers)
+     - *Top clock tree and routing*
+   * - top ``build/top_grt4_eco``, the same ECO routed anew (``eco-route ECO_ROUTE_ALL=1``)
+     - ``ltm_top``
+     - dce6129 (flow 87a7984)
+     - detailed route, about 4 h in, stopped by the machine's shutdown; results lost
+     - --
+     - --
+     - --
+     - --
+     - 8 (late iteration; 23,645, 3,006, 2,072, 114 after iterations 0 to 3)
+     - as above
+     - *Top clock tree and routing*
+   * - tile, rebuilt on a new machine (``make tile``, whole sign-off ``build/signoff/ltm_tile``)
+     - ``ltm_tile``
+     - dce6129 (flow d9bad85)
+     - GDS, whole sign-off: SIGNOFF PASS, 27 checks
+     - +30.3 (sign-off, SS)
+     - 0
+     - +10.2 (sign-off, FF)
+     - 0
+     - 0
+     - 4,264.6 um2 placed, 61.1%
+     - *Tile sign-off with the smaller clock buffers*
+   * - top, rebuilt on a new machine (``make top-place``, ``build/top``), views from the routed tile's SPEF
+     - ``ltm_top``
+     - dce6129 (flow d9bad85)
+     - detailed placement
+     - +1.6
+     - 0
+     - --
+     - --
+     - --
+     - 57,497 placed
+     - *Top clock tree and routing*
+   * - top, rebuilt, tree and global route (``build/top_route``), repair margins setup 60 ps, hold 15 ps, slew 20%
+     - ``ltm_top``
+     - dce6129 (flow of the commit that adds this row)
+     - global route with repair
+     - +16.6
+     - 0
+     - +15.0 (FF), +5.6 (SS)
+     - 0
+     - --
+     - 1,059,686 um of global route
+     - *Top clock tree and routing*, section *Rebuild with margins on the global route's repair*

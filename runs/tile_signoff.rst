@@ -57,3 +57,23 @@ LVT cell swapped for its SLVT twin (``build/checks_bad``) fails::
    SLVT 28746 of 28746 instances, 100.0%
    FAIL SLVT share 100.0% is over 35%
    tile floorplan: 1 failures
+
+Rebuild on a new machine
+------------------------
+
+The machine that held ``build/`` was replaced, and every result with it.
+From a clean checkout (flow d9bad85, whose tile inputs are those of
+55363b3), ``make tile`` on 8 threads rebuilt the tile in 29 minutes (14:08 to 14:37)
+and its final report read setup slack +30.26 ps, as before.
+``signoff run signoff/ltm_tile.toml -j 4 --out build/signoff/ltm_tile``
+then gave::
+
+   SIGNOFF PASS ltm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+with the same figures as the run above: setup at SS +30.3 ps in ``func``
+and +2.69 ns in ``shift``, hold at FF +10.2 ps in both modes, drop 0.389%
+(2.72 mV), 15.23 mW, 0 router violations, 123,152 um of wire and 308,696
+vias; its last check (``drc``) ended at 980 s. ``make xprop`` (XPROP
+PASS), ``make scan-tile`` (SCAN PASS) and ``make tile-checks`` (SLVT
+2,940 of 28,746 instances, 10.2%; tile floorplan: pass) ran on the same
+results.

@@ -740,7 +740,7 @@ Timing ECO, first attempt
 -------------------------
 
 ``make -f flow/top/route_flow.mk eco ROUTE_WORK=build/top_grt4
-NUM_CORES=12`` (flow a821343, folder ``build/top_grt4_eco``) loaded the
+NUM_CORES=12`` (flow a821343, folder ``build/top_grt4_eco``, since reused) loaded the
 routed top with sign-off's parasitics of it (``build/top_so_full``) and
 repaired, by its own figures on those parasitics and estimates for new
 nets:
@@ -810,16 +810,161 @@ much as the first detailed route (3 h or more on 12 to 14 threads) and
 is run at the start of a working period, with sign-off (about 1.5 h)
 after it.
 
+Timing ECO, second run
+----------------------
+
+``make -f flow/top/route_flow.mk eco ROUTE_WORK=build/top_grt4
+ECO_TILE_VIEWS=build/tile_views ECO_SPEF_DIR=build/top_so_links2/parasitics
+ECO_HOLD_MARGIN=10 NUM_CORES=14`` (flow 0ea0120, folder
+``build/top_grt4_eco``, which replaced the first attempt's) loaded the
+routed top with the tile's views from its routed SPEF and sign-off's
+parasitics of ``build/top_grt4_links2``. The hold margin was raised from
+5 to 10 ps because on the same layout the stage, with both corners in
+one session, read hold at FF as -7.9 ps where sign-off, one corner at a
+time, read -12.5 ps. By its own figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Changes
+   * - before
+     - -119.6
+     - -2,784.4
+     - -7.9
+     -
+   * - ``repair_design``
+     - -90.7
+     - -2,408.2
+     - -7.9
+     - 43 slew misses: 38 buffers in 41 nets, 3 cells resized
+   * - ``repair_timing -setup``, margin 5 ps
+     - not printed
+     - not printed
+     - not printed
+     - 146 endpoints: 222 cells resized (96 larger, 126 to another Vt), pins swapped on 4
+   * - ``repair_timing -hold``, margin 10 ps
+     - +5.0
+     - 0
+     - +10.0
+     - 1,038 endpoints: 1,239 hold buffers
+
+Legalization moved only the 1,415 new or resized cells (largest move
+9.2 um). Their 2,791 nets lost their wires, and so did the nets of
+4,878 cells beside them (within 1 um, in their row and the rows above
+and below) and of the runs of abutting cells that hold an edited cell:
+the router's pin access chooses one access pattern for each such run,
+so an edit can move the access points of every cell in it. Such runs
+hold 2,204 cells; they added 39 nets to the 1 um rule's 8,238, and the
+router's last net (``res_data[187]``) made 8,278.
+
+The detailed router (14 threads) ended iteration 0 with 16,354
+violations after 46 min and iteration 1 with 1,906 after 50 min (peak
+38.3 GB). Twelve minutes into iteration 2, at 80% of it with 1,435
+violations, it stopped again with ``DRT-1231``, this time on the ``D``
+pin of ``u_bank_5.sram_write``'s flop. Whether that flop's nets were
+among those routed again was not checked.
+
+In the router's source the message comes where a pin of a net that is
+set up in a routing window has none of its access points inside that
+window. A net that keeps its old wires is set up in the windows that
+its wires reach, while the access points are computed afresh at the
+start of each run; a pin whose new access points lie across a window's
+edge from the old wire's end then has none inside. That reading was
+not tested on the database. A net without old wires is set up
+by its access points, so it cannot meet this.
+
+The routing was therefore started again from the saved database
+(``5_4_eco_unrouted.odb``) with every signal net routed anew along its
+global route guides: ``make -f flow/top/route_flow.mk eco-route
+ROUTE_WORK=build/top_grt4 ECO_ROUTE_ALL=1 NUM_CORES=14`` (flow 87a7984).
+``eco_route.tcl`` stops if a net to route has no guides; all 62,052 had
+them, and 53,756 still had wires to remove.
+
+The router (14 threads) passed the point where both earlier runs had
+stopped: violations after iterations 0 to 3 were 23,645, 3,006, 2,072
+and 114, with no ``DRT-1231``. About four hours in it was in its later
+iterations with 8 violations when the machine that ran it was shut down.
+The machine was replaced, and every result under ``build/`` went with it:
+this run's database and reports, the routed top of ``build/top_grt4`` and
+its sign-off folders. No figure of this run beyond its log lines above
+exists.
+
+Rebuild with margins on the global route's repair
+-------------------------------------------------
+
+With no routed database left, the top is routed again from a clean
+checkout (``make tile``, ``make tile-views``, ``make top``). Two things
+differ from ``build/top_grt4``:
+
+- the tile's views come from the routed tile's SPEF from the start
+  (flow f6c22f3), so placement, the tree and the repairs see the tile's
+  outputs 6 to 45 ps later at SS than ``build/top_grt4`` did;
+- the repair after global routing works to margins of its own
+  (``GRT_SETUP_SLACK_MARGIN`` 60 ps, ``GRT_HOLD_SLACK_MARGIN`` 40 ps,
+  ``GRT_SLEW_MARGIN`` and ``GRT_CAP_MARGIN`` 20%, in
+  ``flow/top/route.mk``), set from the gap between that repair's figures
+  and sign-off's on the same layout: setup -7.3 ps against -90.7 ps at
+  SS, hold +15.0 ps against -7.9 ps at FF, and 72 pins over the slew
+  limit where the repair had left none. The tree stage keeps its hold
+  margin of 15 ps.
+
+``make -f flow/top/route_flow.mk seed cts NUM_CORES=6`` then ``grt
+NUM_CORES=14`` ran on ``build/top_route`` from the new placement
+(57,497 placed, WNS +1.6 ps at SS).
+
+The tree stage (10 minutes) moved seven clock gates' branches later for
+useful skew, by up to 8 stages (160.2 ps, ``clock_gate_1_12``, whose
+enable missed by 252.7 ps), and ended with setup WNS 0 and TNS 0 on
+placement parasitics, but its hold repair (margin 15 ps) stopped with
+``RSZ-0064`` after 926 hold buffers at a worst hold slack of -71.9 ps
+(5,903 endpoints under the margin before it: 1,899 scan inputs, 2,155
+tile pins, 1,058 SRAM pins, 791 others). A scratch read of its database
+shows 3,231 endpoints under 0; the worst at SS runs from
+``access_wdata[6]`` into the scan input of ``command_rdata[6]``, whose
+clock arrives 219 ps after the launch clock, through ``clock_gate_23``
+on a branch two stages later for useful skew. The earlier tree stage on
+the same RTL (``build/top_route`` of flow e660132, above) had placed
+7,572 hold buffers and ended at +10.1 ps; why the repair stopped this
+time was not found.
+
+The global route stage's first run, with a hold margin of 40 ps, found
+12,631 endpoints under it and worked about 20 of them a minute; it was
+stopped after 45 minutes, and the hold margin of that repair went back
+to 15 ps. The second run (40 minutes on 14 threads) routed with no
+overflow (1,059,686 um) and repaired: 449 slew violations (margin 20%),
+604 buffers on 403 nets and 77 cells resized; setup (margin 60 ps) on
+587 endpoints, 826 cells resized (332 larger, 487 to a faster Vt), 9
+buffers, 2 clones and 17 pin swaps, ending with 3 endpoints inside the
+margin, the worst at +20.2 ps; hold on 283 endpoints with 371 hold
+buffers, ending at +15.0 ps. Read again on the stage's database with
+both corners (``runs/top_grt_rebuild.txt``): setup WNS +16.6 ps at SS
+(``u_tile_7`` into ``cfg_return_data[121]``), TNS 0, hold +5.6 ps at SS
+and +15.0 ps at FF, no endpoint under 0 in either. The global route of
+``build/top_grt4`` had read -7.3 ps setup and +15.0 ps hold at the same
+point.
+
+Detailed routing of this global route (about 3.5 hours on 14 threads) has
+not started: it could not end within the working period.
+
 Open
 ----
 
-- The last two router violations (``res_data[187]`` at T5's top edge): the
-  timing ECO routes that net again (section above), and is not yet run to
-  its end. ``flow/top/drc_fix.tcl`` (``make -f flow/top/route_flow.mk
-  drc-fix``), which also moves the adapter pins to the M5 clearance of
-  0.084 um, is not yet run.
-- Timing, slew and the ``VSS`` drop of the routed top (run record *Top
-  sign-off*).
+- The rebuilt top (section above) is globally routed but not detailed
+  routed; until it is, the top has no routed database and no sign-off of
+  its current layout.
+- The tree stage's hold repair on the rebuilt placement stopped at
+  -71.9 ps (``RSZ-0064``); the global route's repair then met its 15 ps
+  margin, but the cause is not known.
+- The last two router violations of ``build/top_grt4`` (``res_data[187]``
+  at T5's top edge) and its timing and slew (run record *Top sign-off*)
+  were not closed before that layout was lost; the ECO routed anew had
+  reached 8 violations. ``flow/top/drc_fix.tcl`` (``make -f
+  flow/top/route_flow.mk drc-fix``), which also moves the adapter pins to
+  the M5 clearance of 0.084 um, has not run.
 - Balancing the clock branches again after global route did not converge
   (trial above); the skew that the route adds to the tree is left to the
   repair at global route.

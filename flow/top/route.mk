@@ -67,10 +67,14 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # branch 111 ps earlier than the launch branch), hold -7.9 ps at FF and 72
 # pins over the 320 ps slew limit (run record "Top sign-off"): the detailed
 # route reads 83 ps later on setup and 23 ps earlier on hold than the
-# global route did. The margins cover most of the setup gap and all of the
-# hold gap; what is left goes to the timing ECO on sign-off's parasitics.
+# global route did. The setup margin covers most of the setup gap; what
+# is left goes to the timing ECO on sign-off's parasitics, with the hold
+# gap. A hold margin of 40 ps was tried (build/top_route, flow d9bad85):
+# 12,631 endpoints lay under it and the repair worked about 20 of them a
+# minute on the route's parasitics, so it was stopped; the hold margin
+# stays the tree stage's 15 ps, as in build/top_grt4.
 export GRT_SETUP_SLACK_MARGIN ?= 60
-export GRT_HOLD_SLACK_MARGIN ?= 40
+export GRT_HOLD_SLACK_MARGIN ?= 15
 export GRT_SLEW_MARGIN ?= 20
 export GRT_CAP_MARGIN ?= 20
 

@@ -22,11 +22,14 @@ same way, is `runs/top_routed.png` (run `build/top_grt4`).
 Figures name the run record in `runs/` that holds them and the commit of the
 RTL or flow they were made from. Placement figures use placement parasitics
 and ideal clocks, and the top's figures rest on the tile's abstract views and
-on the typical-only SRAM model, so they are estimates.
+on the typical-only SRAM model, so they are estimates. The rows on the
+routed top (`build/top_grt4` and the folders made from it) describe a
+layout that was lost with its machine; the top is being routed again
+(section *Status*).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed (`build/signoff/ltm_tile`) | *Tile sign-off with the smaller clock buffers*; flow 55363b3 |
+| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed (`build/signoff/ltm_tile`), and again with the same figures on a new machine from a clean checkout | *Tile sign-off with the smaller clock buffers*, section *Rebuild on a new machine*; flow 55363b3, d9bad85 |
 | tile size | about 20,000 placed instances, at most 40,000 | 29,637 cells after synthesis, 29,614 placed; 27,617 at sign-off without buffers and ties | *Tile synthesis and placement* (07b3ab3), *Tile sign-off with the smaller clock buffers* |
 | `PATTERN_CLASSES` | 2, 4 or 8, nearest 20,000 a tile | 4 (the sign terms need two preceding bits, so 2 is not supported) | 07b3ab3 |
 | tile outline | placed area / 0.58, 2:1 | die 121.446 x 60.480 um (2.008:1), 56.9% placed, 61% routed | same |
@@ -54,18 +57,35 @@ on the typical-only SRAM model, so they are estimates.
 
 ## Status
 
-The tile is signed off (SIGNOFF PASS). The top is routed to GDS; its latest
-whole sign-off run (SIGNOFF FAIL, 26 checks passed; the only failure was the `record` check's note that the pending row for the missing record had nothing under it, and that row is now removed) leaves its timing, slew and the router's
-last two violations open, listed in `signoff/pending` with their figures.
-Its drop now passes. The figures below come from flow commit f6c22f3 unless
-a line says otherwise.
+The tile is signed off (SIGNOFF PASS), again from a clean checkout on a new
+machine (flow d9bad85, `build/signoff/ltm_tile`, the same figures). The top
+is not signed off, and at present it has no routed layout: the machine
+that held `build/` was replaced, and the routed top (`build/top_grt4`),
+its sign-off folders and its timing ECO, still in detailed routing, were
+lost with it. The top is being rebuilt from a clean checkout with the
+tile's views from its routed SPEF from the start and with margins on the
+repair after global route: it is globally routed with no overflow and,
+on the route's parasitics, setup +16.6 ps at SS, TNS 0 and hold +15.0 ps
+at FF (`build/top_route`, *Top clock tree and routing*, section *Rebuild
+with margins on the global route's repair*); detailed routing (about 3.5
+hours) and sign-off are next. The figures of the lost
+layout stay below, marked as such, and in `signoff/pending`: its timing,
+slew and the router's last two violations were open, and its drop passed.
+Figures come from flow commit f6c22f3 unless a line says otherwise.
 
 The RTL is frozen at commit dce6129. After the freeze an RTL change needs a
 reason from a report, a review or a failing test. The outlines that 58% tile
 utilization set are a tile of 121.446 x 60.480 um and a strip of
 1950.534 x 69.660 um.
 
-- Rebuild: on a new machine, `make tile`, `make tile-views` and
+- Rebuild after the machine was replaced (flow d9bad85): `make tile`
+  (29 minutes on 8 threads, final report setup +30.26 ps), whole tile
+  sign-off (SIGNOFF PASS), `make xprop`, `make scan-tile`, `make
+  tile-checks`, `make tile-views` and `make top-place` (57,497 placed,
+  WNS +1.6 ps at SS with the routed tile's views) ran from a clean
+  checkout; the top's tree and global route follow (*Top clock tree and
+  routing*, section *Rebuild with margins on the global route's repair*).
+- Earlier rebuild: on a new machine, `make tile`, `make tile-views` and
   `make top-place` from a clean checkout (before f6c22f3, which writes the
   views from the routed tile's SPEF and adds the band rail's links to the
   floorplan) gave the same tile (setup slack
@@ -116,15 +136,21 @@ utilization set are a tile of 121.446 x 60.480 um and a strip of
   slew limit.
 - Timing ECO (`make -f flow/top/route_flow.mk eco`): slew, setup and hold
   repair on sign-off's parasitics, legalization of the changed cells
-  only, then detailed routing. Its first run (old views) reached its own
-  estimate of +5.3 ps setup and +5.1 ps hold, but the router routed the
-  whole top again and stopped after 2 h 20 min with DRT-1231 on a flop
-  that no edit touched. The stage now also reroutes the nets of cells
-  beside each edited cell, keeps the flow's don't-use list and saves the
-  database before routing. With the new views its repair reads +5.0 ps
-  setup and +5.0 ps hold after 479 hold buffers (run up to the router
-  only). The full run takes about as long as the first detailed route
-  (3 h or more), then sign-off (about 1.5 h).
+  only, then detailed routing. Its first run (old views) stopped in the
+  router's third iteration with DRT-1231 on a flop that no edit touched.
+  The second run (new views, hold margin 10 ps, flow 0ea0120) repaired to
+  its own estimate of +5.0 ps setup, TNS 0 and +10.0 ps hold (38 slew
+  buffers, 222 cells resized, 1,239 hold buffers) and routed again the
+  nets of every changed cell, of the cells beside it and of the runs of
+  abutting cells that hold it (8,278 nets). Its router stopped the same
+  way in its third iteration, on another untouched flop. The routing now
+  starts again from the database saved before the router with every
+  signal net routed anew along its guides (`eco-route ECO_ROUTE_ALL=1`,
+  flow 87a7984). That run got past the point where both had stopped
+  (no DRT-1231; 114 violations after iteration 3, 8 about four hours in),
+  but the machine that ran it was shut down and replaced before it ended,
+  and every result under `build/` was lost with it, the routed top
+  `build/top_grt4` and its sign-off folders included.
 - Flat timing of the routed top with every tile copy: the tiles' `cfg_`
   returns miss setup at SS at six tiles (worst -123.6 ps, T0), the paths
   that the old views read early; everything else passes in both modes at
@@ -169,7 +195,7 @@ on every level. Other targets:
 | `make scan-tile`, `make scan-top` | scan flush through every chain of a level's netlist (Icarus) |
 | `make top-place`, `make top` | the top's flow through placement, or to GDS (routing on `ROUTE_CORES`, 14 threads; detailed routing alone takes about three hours) |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the project's own scripts |
-| `make -f flow/top/route_flow.mk drc-fix`, `eco`, `rail-links` | routing ECO (reroutes the nets of the router's last violations), timing ECO (slew, setup and hold repair from sign-off's parasitics, with the router's last violations and the band rail's links; about as long as a detailed route, since the router routes the whole top again) and the band rail's links alone on a finished top, each in a folder of its own, then finish and GDS there; `drc-fix` has not run, `eco` has run up to its detailed route once (stopped there, DRT-1231) |
+| `make -f flow/top/route_flow.mk drc-fix`, `eco`, `eco-route`, `rail-links` | routing ECO (reroutes the nets of the router's last violations), timing ECO (slew, setup and hold repair from sign-off's parasitics, with the router's last violations and the band rail's links; about as long as a detailed route, since the router routes the whole top again), the ECO's routing again from its saved database after the router stopped (`ECO_ROUTE_ALL=1`: every signal net anew) and the band rail's links alone on a finished top, each in a folder of its own, then finish and GDS there; `drc-fix` has not run; `eco`'s router stopped twice with DRT-1231 |
 
 A stage is redone when the content of its inputs changes. Results go under
 `build/`.
