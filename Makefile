@@ -8,7 +8,7 @@ export FLOW_HOME
 
 .PHONY: all bench xprop scan-tile mutants mutants-top mutants-tile coverage ci ci-flow \
   tile-gp tile-place tile tile-views tile-checks scan-top \
-  top-synth top-place top top-checks early early-tile early-top signoff clean
+  top-synth top-place top top-route top-checks early early-tile early-top signoff clean
 
 all: tile tile-views top
 
@@ -130,13 +130,21 @@ mutants-top:
 mutants-tile:
 	signoff run -j $(MUTANT_CORES) signoff/ltm_tile.toml --only mutants --out build/signoff_mutants_tile
 
-# top flow (flow/top/top.mk), from the tile's views in build/tile_views
+# top flow (flow/top/top.mk), from the tile's views as committed in views/
 TOP_MK := $(MAKE) -j1 --no-print-directory -f flow/top/top.mk
 TOP_RESULTS := build/top/results/asap7/ltm_top/base
 
+# The tile's views again from the routed tile, one corner a session, the
+# corners side by side; they must equal the committed ones (views/README.md).
+VIEW_FILES := ltm_tile.lef ltm_tile_ss.lib ltm_tile_tt.lib ltm_tile_ff.lib
 tile-views:
-	$(TOP_MK) views TILE_ODB=$(TILE_RESULTS)/6_final.odb TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
-	  TILE_VIEWS=build/tile_views
+	$(MAKE) -j3 --no-print-directory -f flow/top/top.mk views TILE_ODB=$(TILE_RESULTS)/6_final.odb \
+	  TILE_SPEF=$(TILE_RESULTS)/6_final.spef TILE_VIEWS=build/tile_views
+	status=0; \
+	for view in $(VIEW_FILES); do \
+	  cmp -s build/tile_views/$$view views/$$view || { echo "tile view $$view differs from views/$$view"; status=1; }; \
+	done; \
+	exit $$status
 
 top-synth:
 	$(TOP_MK) synth
@@ -151,18 +159,27 @@ ROUTE_MK := $(MAKE) -j1 --no-print-directory -f flow/top/route_flow.mk
 # The tree stage runs on 6 threads, routing on ROUTE_CORES: detailed
 # routing repeats exactly only at the same thread count.
 ROUTE_CORES ?= 14
-top: top-place
+top:
+	$(MAKE) --no-print-directory top-place
+	$(MAKE) --no-print-directory top-route
+	$(ROUTE_MK) tile-layout gds
+
+# placement to the final report; needs the committed tile views only
+top-route:
 	$(ROUTE_MK) seed cts NUM_CORES=6
-	$(ROUTE_MK) grt route finish gds NUM_CORES=$(ROUTE_CORES)
+	$(ROUTE_MK) grt route finish NUM_CORES=$(ROUTE_CORES)
 
 # every level from a clean checkout to GDS, then sign-off and the project's
 # own scripts; a failing step does not stop the ones after it, and the
-# target fails at the end if any did
+# target fails at the end if any did. The tile and its views run beside the
+# top's placement and routing, which start from the committed views; the
+# top's GDS merge waits for the tile's layout.
 signoff:
-	failed=0; \
-	$(MAKE) tile || failed=1; \
-	$(MAKE) tile-views || failed=1; \
-	$(MAKE) top || failed=1; \
+	mkdir -p build; failed=0; \
+	{ $(MAKE) tile && $(MAKE) tile-views; } > build/signoff_tile_flow.log 2>&1 & tile_flow=$$!; \
+	{ $(MAKE) top-place && $(MAKE) top-route; } || failed=1; \
+	wait $$tile_flow || { failed=1; tail -20 build/signoff_tile_flow.log; }; \
+	$(ROUTE_MK) tile-layout gds || failed=1; \
 	signoff run signoff/ltm_tile.toml --out build/signoff/ltm_tile || failed=1; \
 	$(ROUTE_MK) signoff SIGNOFF_OUT=build/signoff/ltm_top || failed=1; \
 	$(MAKE) xprop || failed=1; \

@@ -6,7 +6,7 @@ patience = 4
 [vars]
 top = "build/top_route/results/asap7/ltm_top/base"
 tile = "build/tile/results/asap7/ltm_tile/base"
-tile_views = "build/tile_views"
+tile_views = "views"
 
 [files]
 synth = "$top/1_2_yosys.v"

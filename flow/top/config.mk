@@ -5,8 +5,8 @@ export PLATFORM = asap7
 TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(TOP_DIR)/../..)
 
-# hardened tile and SRAM views, the tile's from its own flow
-export TILE_VIEWS ?= $(PROJECT_DIR)/build/tile_views
+# hardened tile and SRAM views, the tile's as committed (views/README.md)
+export TILE_VIEWS ?= $(PROJECT_DIR)/views
 export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/ltm_tile.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef

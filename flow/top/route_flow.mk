@@ -6,7 +6,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 PLACE_WORK ?= build/top
 TILE_WORK ?= build/tile
-TILE_VIEWS ?= build/tile_views
+TILE_VIEWS ?= views
 ROUTE_WORK ?= build/top_route
 NUM_CORES ?= 6
 PLACE_RESULTS := $(PLACE_WORK)/results/asap7/ltm_top/base
@@ -21,10 +21,9 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) TILE_VIEWS=$(VIEWS) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*"
 
-.PHONY: seed cts grt route finish gds drc-fix eco eco-route rail-links signoff flat ir-report checks handoff
+.PHONY: seed tile-layout cts grt route route-probe finish gds drc-fix eco eco-route rail-links signoff flat ir-report checks handoff
 
-# placement with its scan chain report, tile views and the tile's routed
-# layout they were written from
+# placement with its scan chain report, and the tile views
 seed:
 	mkdir -p $(RESULTS) $(VIEWS)
 	cp -p $(PLACE_RESULTS)/1_* $(PLACE_RESULTS)/2_* $(PLACE_RESULTS)/3_* $(PLACE_RESULTS)/clock_period.txt $(RESULTS)/
@@ -32,6 +31,12 @@ seed:
 	mkdir -p $(ROUTE_WORK)/reports/asap7/ltm_top/base
 	cp -p $(PLACE_WORK)/reports/asap7/ltm_top/base/scan_chains.txt $(ROUTE_WORK)/reports/asap7/ltm_top/base/
 	cp -p $(TILE_VIEWS)/ltm_tile.lef $(TILE_VIEWS)/ltm_tile_*.lib $(VIEWS)/
+
+# the tile's routed layout, for the GDS merge, sign-off and flat timing;
+# the tile's views in this folder must be those written from it (make
+# tile-views compares them with the committed ones)
+tile-layout:
+	mkdir -p $(VIEWS)
 	cp -p $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.v \
 	  $(TILE_RESULTS)/6_final.spef $(TILE_RESULTS)/6_final.sdc $(VIEWS)/
 
@@ -46,6 +51,22 @@ route:
 
 finish:
 	$(ORFS) do-finish
+
+# The detailed router's first PROBE_ITERATIONS iterations alone, in a
+# folder of its own, with no antenna repair after them: its log gives the
+# time of each, and drc_map.tcl where the violations after them lie.
+PROBE_WORK ?= $(ROUTE_WORK)_probe
+PROBE_ITERATIONS ?= 1
+PROBE_RESULTS := $(PROBE_WORK)/results/asap7/ltm_top/base
+PROBE_REPORTS := $(PROBE_WORK)/reports/asap7/ltm_top/base
+route-probe:
+	rm -rf $(PROBE_WORK)
+	mkdir -p $(PROBE_RESULTS) $(PROBE_REPORTS)
+	cp -p $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(PROBE_RESULTS)/
+	cp -rp $(ROUTE_WORK)/objects $(ROUTE_WORK)/tile_views $(PROBE_WORK)/
+	$(ORFS) WORK_HOME=$(abspath $(PROBE_WORK)) TILE_VIEWS=$(abspath $(PROBE_WORK))/tile_views \
+	  DETAILED_ROUTE_END_ITERATION=$(PROBE_ITERATIONS) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route
+	tclsh flow/top/drc_map.tcl $(PROBE_REPORTS)/5_route_drc.rpt 100 | tee $(PROBE_REPORTS)/drc_map.txt
 
 # gds merge with the tile's layout
 gds:

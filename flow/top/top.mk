@@ -1,8 +1,10 @@
 # Run from the repository's root, for example make -f flow/top/top.mk place report.
-# The tile enters as the views that its own flow writes into TILE_VIEWS. The
-# views target writes them from any tile database, to start the top early.
+# The tile enters as its views in TILE_VIEWS, by default the committed ones
+# (views/README.md). The views target writes them from any tile database:
+# from the routed tile to compare with those (make tile-views), or from a
+# placed one to start the top early.
 FLOW_HOME ?= /opt/orfs/flow
-TILE_VIEWS ?= build/tile_views
+TILE_VIEWS ?= views
 TILE_ODB ?= build/tile/results/asap7/ltm_tile/base/3_place.odb
 TOP_WORK ?= build/top
 NUM_CORES := 6

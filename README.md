@@ -193,8 +193,10 @@ on every level. Other targets:
 | `make mutants` | `signoff run --only mutants` at both levels |
 | `make tile-place`, `make tile` | the tile's flow through placement, or to GDS |
 | `make scan-tile`, `make scan-top` | scan flush through every chain of a level's netlist (Icarus) |
-| `make top-place`, `make top` | the top's flow through placement, or to GDS (routing on `ROUTE_CORES`, 14 threads; detailed routing alone takes about three hours) |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the project's own scripts |
+| `make tile-views` | the tile's abstract LEF and Liberty (one corner a session) from the routed tile, compared with the committed ones in `views/` |
+| `make top-place`, `make top-route`, `make top` | the top's flow from the committed tile views through placement, or to the final report, or (with the tile's layout from `make tile`) to GDS; routing on `ROUTE_CORES`, 14 threads; detailed routing alone took 3.5 hours on the machine of flow a8bdd4c and would take about twice that on one of half its speed |
+| `make -f flow/top/route_flow.mk route-probe` | the detailed router's first iterations alone on the global route (`PROBE_ITERATIONS`), and where its violations lie (`flow/top/drc_map.tcl`) |
+| `make signoff` | every level from a clean checkout to GDS (the tile beside the top's placement and routing), then `signoff run` and the project's own scripts |
 | `make -f flow/top/route_flow.mk drc-fix`, `eco`, `eco-route`, `rail-links` | routing ECO (reroutes the nets of the router's last violations), timing ECO (slew, setup and hold repair from sign-off's parasitics, with the router's last violations and the band rail's links; about as long as a detailed route, since the router routes the whole top again), the ECO's routing again from its saved database after the router stopped (`ECO_ROUTE_ALL=1`: every signal net anew) and the band rail's links alone on a finished top, each in a folder of its own, then finish and GDS there; `drc-fix` has not run; `eco`'s router stopped twice with DRT-1231 |
 
 A stage is redone when the content of its inputs changes. Results go under
