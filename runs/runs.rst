@@ -234,8 +234,41 @@ placement parasitics and ideal clocks.
      - global route with repair
      - +16.6
      - 0
-     - +15.0 (FF), +5.6 (SS)
+     - +5.6 (SS); FF read +15.0 by a scratch script, +5.7 by ``timing_read.tcl`` on the same database (row below)
      - 0
      - --
      - 1,059,686 um of global route
      - *Top clock tree and routing*, section *Rebuild with margins on the global route's repair*
+   * - tile, third machine (``make tile``, 57 minutes on 8 threads; whole sign-off ``build/signoff/ltm_tile``)
+     - ``ltm_tile``
+     - dce6129 (flow 2ccc708)
+     - GDS, whole sign-off: SIGNOFF PASS, 27 checks
+     - +30.3 (sign-off, SS)
+     - 0
+     - +10.2 (sign-off, FF)
+     - 0
+     - 0
+     - 4,264.6 um2 placed, 61.1%
+     - *Tile sign-off with the smaller clock buffers*, section *Rebuild on a new machine*
+   * - top, third machine, from the committed views (``build/top``, ``build/top_route``)
+     - ``ltm_top``
+     - dce6129 (flow fa84093)
+     - global route with repair, read by ``timing_read.tcl``
+     - +16.6
+     - 0
+     - +5.55 (SS), +5.68 (FF)
+     - 0
+     - --
+     - 57,497 placed; 1,059,686 um of global route
+     - *Top clock tree and routing*, section *Third machine: the top from the committed views*
+   * - top, global route with ``GRT_LAYER_ADJUSTMENTS="M2 0.6 M3 0.45"`` (``build/top_route_adj``)
+     - ``ltm_top``
+     - dce6129 (flow of the commit that adds this row)
+     - global route, failed (``GRT-0116``)
+     - --
+     - --
+     - --
+     - 4 (M4 1, M6 3)
+     - --
+     - 1,174,350 um of global route
+     - same

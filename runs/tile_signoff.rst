@@ -77,3 +77,27 @@ vias; its last check (``drc``) ended at 980 s. ``make xprop`` (XPROP
 PASS), ``make scan-tile`` (SCAN PASS) and ``make tile-checks`` (SLVT
 2,940 of 28,746 instances, 10.2%; tile floorplan: pass) ran on the same
 results.
+
+The machine was replaced a second time. On the new one (15 cores at about
+2.0 GHz), ``make tile`` on 8 threads from a clean checkout of 2ccc708
+took 57 minutes (19:57 to 20:54; 3,401 s by the flow's own stage
+times), against 29 on the machine before, and its final report read
+setup slack +30.26 ps again. The detailed router's iteration 0 took 9 min
+49 s (9,189 violations) and iteration 1 about 10 min. The whole sign-off
+run (``-j 4``) took about 35 minutes (its ``drc`` check ended at 1,741 s,
+against 980 s before) and gave ``SIGNOFF PASS ltm_tile: 27 passed`` with
+the same figures as above: setup +30.3 ps at SS in ``func`` and +2.69 ns
+in ``shift``, hold +10.2 ps at FF, drop 0.389% (VSS, 2.72 mV; VDD
+0.343%), 15.23 mW, 123,152 um of wire, 0 router violations. ``make
+xprop``, ``make scan-tile`` and ``make tile-checks`` passed again (SLVT
+2,940 of 28,746 instances, 10.2%). The machine runs this flow at about
+half the speed of the one before; the top's stages are timed against
+that in the run record *Top clock tree and routing*.
+
+The tile's views from this run (``make tile-views``, the three corners
+side by side in 3 minutes) are now committed in ``views/`` with their
+generator (commit fa84093), so that the top's flow need not wait for the
+tile's; ``make tile-views`` compares the views that it writes with them
+and fails on a difference. With one byte of a table in the committed
+``ltm_tile_ff.lib`` changed, it failed with ``tile view ltm_tile_ff.lib
+differs from views/ltm_tile_ff.lib``; restored, it passed.

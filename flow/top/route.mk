@@ -78,6 +78,10 @@ export GRT_HOLD_SLACK_MARGIN ?= 15
 export GRT_SLEW_MARGIN ?= 20
 export GRT_CAP_MARGIN ?= 20
 
+# Global-route capacity held back by layer, as pairs of layer and share
+# (route_pre_global.tcl); empty, the platform's 0.25 on every layer stands.
+export GRT_LAYER_ADJUSTMENTS ?=
+
 # detailed route: edge pins moved off the grid's shapes first
 export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/edge_pins.tcl
 

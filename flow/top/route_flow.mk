@@ -21,7 +21,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) TILE_VIEWS=$(VIEWS) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*"
 
-.PHONY: seed tile-layout cts grt route route-probe finish gds drc-fix eco eco-route rail-links signoff flat ir-report checks handoff
+.PHONY: seed tile-layout cts grt timing-read route route-probe finish gds drc-fix eco eco-route rail-links signoff flat ir-report checks handoff
 
 # placement with its scan chain report, and the tile views
 seed:
@@ -46,17 +46,25 @@ cts:
 grt:
 	$(ORFS) do-5_1_grt
 
+# timing of one stage's database at both corners (timing_read.tcl), such
+# as READ_STAGE=4_cts or 5_1_grt; the report lands in the stage's logs
+READ_STAGE ?= 5_1_grt
+timing-read:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/timing_read.tcl RUN_LOG_NAME_STEM=timing_read_$(READ_STAGE) \
+	  READ_STAGE=$(READ_STAGE)
+
 route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 finish:
 	$(ORFS) do-finish
 
-# The detailed router's first PROBE_ITERATIONS iterations alone, in a
-# folder of its own, with no antenna repair after them: its log gives the
-# time of each, and drc_map.tcl where the violations after them lie.
+# The detailed router's iterations 0 to PROBE_LAST_ITERATION alone
+# (-droute_end_iter), in a folder of its own, with no antenna repair after
+# them: its log gives the time of each, and drc_map.tcl where the
+# violations after the last lie.
 PROBE_WORK ?= $(ROUTE_WORK)_probe
-PROBE_ITERATIONS ?= 1
+PROBE_LAST_ITERATION ?= 0
 PROBE_RESULTS := $(PROBE_WORK)/results/asap7/ltm_top/base
 PROBE_REPORTS := $(PROBE_WORK)/reports/asap7/ltm_top/base
 route-probe:
@@ -65,7 +73,7 @@ route-probe:
 	cp -p $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(PROBE_RESULTS)/
 	cp -rp $(ROUTE_WORK)/objects $(ROUTE_WORK)/tile_views $(PROBE_WORK)/
 	$(ORFS) WORK_HOME=$(abspath $(PROBE_WORK)) TILE_VIEWS=$(abspath $(PROBE_WORK))/tile_views \
-	  DETAILED_ROUTE_END_ITERATION=$(PROBE_ITERATIONS) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route
+	  DETAILED_ROUTE_END_ITERATION=$(PROBE_LAST_ITERATION) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route
 	tclsh flow/top/drc_map.tcl $(PROBE_REPORTS)/5_route_drc.rpt 100 | tee $(PROBE_REPORTS)/drc_map.txt
 
 # gds merge with the tile's layout

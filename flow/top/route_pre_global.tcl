@@ -75,3 +75,21 @@ foreach {name source} {SETUP_SLACK_MARGIN GRT_SETUP_SLACK_MARGIN HOLD_SLACK_MARG
   set ::env($name) $::env($source)
   utl::info FLW 34 "$name set to $::env($name) for the repair after global routing."
 }
+
+# Global-route capacity held back by layer (GRT_LAYER_ADJUSTMENTS: pairs of
+# a layer and its share), in place of the platform's 0.25 on every layer
+# that the floorplan set. Unset, the platform's stand.
+if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)] && [string trim $::env(GRT_LAYER_ADJUSTMENTS)] ne ""} {
+  set pairs $::env(GRT_LAYER_ADJUSTMENTS)
+  if {[llength $pairs] % 2 != 0} {
+    utl::error FLW 35 "GRT_LAYER_ADJUSTMENTS is not a list of layer and share pairs: $pairs"
+  }
+  foreach {layer share} $pairs {
+    if {[[ord::get_db_tech] findLayer $layer] eq "NULL" || ![string is double -strict $share]
+        || $share < 0 || $share >= 1} {
+      utl::error FLW 35 "GRT_LAYER_ADJUSTMENTS: $layer $share is not a routing layer and a share below 1."
+    }
+    set_global_routing_layer_adjustment $layer $share
+    utl::info FLW 36 "Global-route capacity of $layer reduced by $share."
+  }
+}
