@@ -38,7 +38,7 @@ while {[gets $stream line] >= 0} {
       puts stderr "drc_map: line $number: sources outside a violation"
       incr bad
     }
-  } elseif {[regexp {^\s*bbox = \( ([-0-9.e]+), ([-0-9.e]+) \) - \( ([-0-9.e]+), ([-0-9.e]+) \) on Layer (\S+)\s*$} \
+  } elseif {[regexp {^\s*bbox = \(\s*([-0-9.e]+),\s*([-0-9.e]+)\s*\) - \(\s*([-0-9.e]+),\s*([-0-9.e]+)\s*\) on Layer (\S+)\s*$} \
       $line -> x0 y0 x1 y1 layer]} {
     if {$pending eq ""} {
       puts stderr "drc_map: line $number: box outside a violation"

@@ -47,11 +47,13 @@ grt:
 	$(ORFS) do-5_1_grt
 
 # timing of one stage's database at both corners (timing_read.tcl), such
-# as READ_STAGE=4_cts or 5_1_grt; the report lands in the stage's logs
+# as READ_STAGE=4_cts or 5_1_grt, with the full paths to the pins in
+# READ_THROUGH; the report lands in the stage's logs
 READ_STAGE ?= 5_1_grt
+READ_THROUGH ?=
 timing-read:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/timing_read.tcl RUN_LOG_NAME_STEM=timing_read_$(READ_STAGE) \
-	  READ_STAGE=$(READ_STAGE)
+	  READ_STAGE=$(READ_STAGE) READ_THROUGH='$(READ_THROUGH)'
 
 route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

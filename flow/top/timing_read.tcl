@@ -38,3 +38,20 @@ foreach corner $::env(CORNERS) {
   puts "\nworst hold paths at $corner"
   report_checks -path_delay min -corner $corner -group_path_count 2 -format end
 }
+
+# READ_THROUGH: pins (get_pins patterns: write ? for brackets and * for $,
+# which make would expand) whose worst hold and setup paths are reported in full
+# at each corner, such as a hold miss that repair left
+if {[info exists ::env(READ_THROUGH)] && [string trim $::env(READ_THROUGH)] ne ""} {
+  foreach name $::env(READ_THROUGH) {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+      utl::error FLW 42 "READ_THROUGH: no pin $name."
+    }
+    foreach corner $::env(CORNERS) {
+      puts "\nhold and setup at $corner to $name"
+      report_checks -to $pin -path_delay min -corner $corner -fields {slew cap fanout} -digits 1
+      report_checks -to $pin -path_delay max -corner $corner -fields {slew cap fanout} -digits 1
+    }
+  }
+}

@@ -42,7 +42,7 @@ layout that was lost with its machine; the top is being routed again
 | strip | about 28:1, channels at most 10 um | 1950.534 x 69.660 um (28.0:1), channels 5.130 um | same |
 | top timing, 888 ps at SS | placed WNS no worse than -44 ps | +0.9 ps, TNS 0 (was -1,409 ps on the first placement) | same |
 | top clock tree, 888 ps at SS | sign-off slack (the tree stage's own figures are estimates) | tree stage: WNS -58.1 ps, TNS -336 ps, hold +10.1 ps, 7,572 hold buffers; branches within -22.4 and +31.7 ps of the 823.9 ps target before useful skew | *Top clock tree and routing*, `build/top_route`; flow e660132 |
-| top global route | no overflow (R9) | 0 overflow, 1,055,876 um; on its parasitics WNS -65.1 ps, TNS -3,871 ps, hold +7.6 ps before repair, and -7.3 ps, -11.0 ps, +15.0 ps after the flow's repair (475 buffers) | same, `build/top_grt2` and `build/top_grt4`; flow eb05e7a |
+| top global route | no overflow (R9) | 0 overflow, 1,055,876 um; on its parasitics WNS -65.1 ps, TNS -3,871 ps, hold +7.6 ps before repair, and -7.3 ps, -11.0 ps, +15.0 ps after the flow's repair (475 buffers); rebuilt with repair margins: 0 overflow, 1,059,686 um, after repair +16.6 ps, TNS 0, hold +5.55 ps (SS) and +5.68 ps (FF) | same, `build/top_grt2` and `build/top_grt4`, flow eb05e7a; rebuilt `build/top_route`, flow fa84093 |
 | top detailed route | no violations | 2 router violations after 57 iterations (3 h 29 min on 14 threads), both M3 spacing between one net and T5's top edge; 944,497 um, 619,693 vias, no antenna violation; the edge pins are moved clear of the grid first (453 front-end, 21 adapter pins) | *Top clock tree and routing*, `build/top_grt4`; flow a8bdd4c |
 | top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; the one failure is `record`'s pending-row item (`nothing fails under the pending row ltm_top:record`), after the run wrote the top's 17 figures to `runs/signoff.csv` (the row is now removed); open `routing` (2 violations), `slack`, `electrical`; `ir`, `placement`, `lvs` and `drc` (275 of 1,372 windows) pass | *Top sign-off*, section *Second whole run*, `build/top_so_links2` on `build/top_grt4_links2`; f6c22f3 |
 | top timing, routed, 888 ps | sign-off slack | with the routed tile's views: setup at SS -119.6 ps (120 endpoints, TNS -2,767 ps), output setup -19.3 ps, hold at FF -12.5 ps (697 endpoints) and at TT -4.1 ps; 71 pins over the slew limit at SS (the first whole run, with views from placement estimates: -90.7 ps, -7.9 ps, 72 pins) | same |
@@ -57,18 +57,28 @@ layout that was lost with its machine; the top is being routed again
 
 ## Status
 
-The tile is signed off (SIGNOFF PASS), again from a clean checkout on a new
-machine (flow d9bad85, `build/signoff/ltm_tile`, the same figures). The top
-is not signed off, and at present it has no routed layout: the machine
-that held `build/` was replaced, and the routed top (`build/top_grt4`),
-its sign-off folders and its timing ECO, still in detailed routing, were
-lost with it. The top is being rebuilt from a clean checkout with the
-tile's views from its routed SPEF from the start and with margins on the
-repair after global route: it is globally routed with no overflow and,
-on the route's parasitics, setup +16.6 ps at SS, TNS 0 and hold +15.0 ps
-at FF (`build/top_route`, *Top clock tree and routing*, section *Rebuild
-with margins on the global route's repair*); detailed routing (about 3.5
-hours) and sign-off are next. The figures of the lost
+The tile is signed off (SIGNOFF PASS), again from a clean checkout on a
+third machine (flow 2ccc708, `build/signoff/ltm_tile`, the same figures).
+The top is not signed off, and at present it has no routed layout: the
+machine that held `build/` has been replaced twice, and the routed top
+(`build/top_grt4`), its sign-off folders and its timing ECO were lost
+with the first. On the third machine the top was placed, its tree built
+and globally routed again from a clean checkout and the tile's committed
+views (`views/`, flow fa84093), with the same results to the count: no
+overflow, 1,059,686 um, and on the route's parasitics setup +16.6 ps at
+SS, TNS 0, hold +5.55 ps at SS and +5.68 ps at FF (`build/top_route`,
+*Top clock tree and routing*, section *Third machine: the top from the
+committed views*; an earlier read of the same database had given
++15.0 ps at FF, which is taken back). Those stages took 2 h 2 min on this
+machine (placement 32 minutes, tree 16, global route 74), which left too
+little of the working period for detailed routing. A probe of the
+router's first two iterations (`route-probe`) took 1 h 13 min in all
+(iteration 0: 32.7 minutes, 22,994 violations; iteration 1: 40.3 minutes,
+3,119 violations), about 0.64 of their time on the earlier machine, so a
+full detailed route should take about 2 h 15 min here; the violations
+left gather where the tiles' buses enter the center block (x = 400 to
+500 um and 1,400 to 1,500 um; `runs/top_route_probe.txt`).
+Detailed routing and sign-off are next. The figures of the lost
 layout stay below, marked as such, and in `signoff/pending`: its timing,
 slew and the router's last two violations were open, and its drop passed.
 Figures come from flow commit f6c22f3 unless a line says otherwise.
@@ -78,6 +88,15 @@ reason from a report, a review or a failing test. The outlines that 58% tile
 utilization set are a tile of 121.446 x 60.480 um and a strip of
 1950.534 x 69.660 um.
 
+- Third machine (flow 2ccc708 and fa84093): `make tile` took 57 minutes
+  on 8 threads (29 on the machine before) with the same result (setup
+  +30.26 ps); whole tile sign-off SIGNOFF PASS with the same figures;
+  `make xprop`, `make scan-tile`, `make tile-checks` pass; the tile's views
+  are committed in `views/`, and `make tile-views` fails when the routed
+  tile gives other views (seen to fail with one value changed). The
+  top's placement, tree and global route from those views, and a trial of
+  global route with less capacity on M2 and M3 that overflowed (*Top
+  clock tree and routing*, section *Third machine*).
 - Rebuild after the machine was replaced (flow d9bad85): `make tile`
   (29 minutes on 8 threads, final report setup +30.26 ps), whole tile
   sign-off (SIGNOFF PASS), `make xprop`, `make scan-tile`, `make
@@ -195,7 +214,7 @@ on every level. Other targets:
 | `make scan-tile`, `make scan-top` | scan flush through every chain of a level's netlist (Icarus) |
 | `make tile-views` | the tile's abstract LEF and Liberty (one corner a session) from the routed tile, compared with the committed ones in `views/` |
 | `make top-place`, `make top-route`, `make top` | the top's flow from the committed tile views through placement, or to the final report, or (with the tile's layout from `make tile`) to GDS; routing on `ROUTE_CORES`, 14 threads; detailed routing alone took 3.5 hours on the machine of flow a8bdd4c and would take about twice that on one of half its speed |
-| `make -f flow/top/route_flow.mk route-probe` | the detailed router's first iterations alone on the global route (`PROBE_ITERATIONS`), and where its violations lie (`flow/top/drc_map.tcl`) |
+| `make -f flow/top/route_flow.mk route-probe` | the detailed router's iterations 0 to `PROBE_LAST_ITERATION` alone on the global route, and where its violations lie (`flow/top/drc_map.tcl`) |
 | `make signoff` | every level from a clean checkout to GDS (the tile beside the top's placement and routing), then `signoff run` and the project's own scripts |
 | `make -f flow/top/route_flow.mk drc-fix`, `eco`, `eco-route`, `rail-links` | routing ECO (reroutes the nets of the router's last violations), timing ECO (slew, setup and hold repair from sign-off's parasitics, with the router's last violations and the band rail's links; about as long as a detailed route, since the router routes the whole top again), the ECO's routing again from its saved database after the router stopped (`ECO_ROUTE_ALL=1`: every signal net anew) and the band rail's links alone on a finished top, each in a folder of its own, then finish and GDS there; `drc-fix` has not run; `eco`'s router stopped twice with DRT-1231 |
 
