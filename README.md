@@ -70,9 +70,10 @@ SS, TNS 0, hold +5.55 ps at SS and +5.68 ps at FF (`build/top_route`,
 *Top clock tree and routing*, section *Third machine: the top from the
 committed views*; an earlier read of the same database had given
 +15.0 ps at FF, which is taken back). Those stages took 2 h 2 min on this
-machine (placement 32 minutes, tree 16, global route 74), which left too
-little of the working period for detailed routing. A probe of the
-router's first two iterations (`route-probe`) took 1 h 13 min in all
+machine (placement 32 minutes, tree 16, global route 74). Detailed
+routing was not started: from the tile's run, which took twice as long
+as on the earlier machine, it was estimated at about 7 hours, so a probe
+of the router's first two iterations (`route-probe`) ran instead. It took 1 h 13 min in all
 (iteration 0: 32.7 minutes, 22,994 violations; iteration 1: 40.3 minutes,
 3,119 violations), about 0.64 of their time on the earlier machine, so a
 full detailed route should take about 2 h 15 min here; the violations
@@ -213,7 +214,7 @@ on every level. Other targets:
 | `make tile-place`, `make tile` | the tile's flow through placement, or to GDS |
 | `make scan-tile`, `make scan-top` | scan flush through every chain of a level's netlist (Icarus) |
 | `make tile-views` | the tile's abstract LEF and Liberty (one corner a session) from the routed tile, compared with the committed ones in `views/` |
-| `make top-place`, `make top-route`, `make top` | the top's flow from the committed tile views through placement, or to the final report, or (with the tile's layout from `make tile`) to GDS; routing on `ROUTE_CORES`, 14 threads; detailed routing alone took 3.5 hours on the machine of flow a8bdd4c and would take about twice that on one of half its speed |
+| `make top-place`, `make top-route`, `make top` | the top's flow from the committed tile views through placement, or to the final report, or (with the tile's layout from `make tile`) to GDS; routing on `ROUTE_CORES`, 14 threads; detailed routing alone took 3.5 hours on the machine of flow a8bdd4c, and its first two iterations 0.64 of their time there on the current machine |
 | `make -f flow/top/route_flow.mk route-probe` | the detailed router's iterations 0 to `PROBE_LAST_ITERATION` alone on the global route, and where its violations lie (`flow/top/drc_map.tcl`) |
 | `make signoff` | every level from a clean checkout to GDS (the tile beside the top's placement and routing), then `signoff run` and the project's own scripts |
 | `make -f flow/top/route_flow.mk drc-fix`, `eco`, `eco-route`, `rail-links` | routing ECO (reroutes the nets of the router's last violations), timing ECO (slew, setup and hold repair from sign-off's parasitics, with the router's last violations and the band rail's links; about as long as a detailed route, since the router routes the whole top again), the ECO's routing again from its saved database after the router stopped (`ECO_ROUTE_ALL=1`: every signal net anew) and the band rail's links alone on a finished top, each in a folder of its own, then finish and GDS there; `drc-fix` has not run; `eco`'s router stopped twice with DRT-1231 |
