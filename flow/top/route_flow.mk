@@ -21,7 +21,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) TILE_VIEWS=$(VIEWS) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*"
 
-.PHONY: seed tile-layout cts grt timing-read route route-probe finish gds drc-fix eco eco-route rail-links signoff flat ir-report checks handoff
+.PHONY: seed tile-layout cts grt timing-read route route-probe finish gds drc-fix eco eco-route vt-hold rail-links signoff flat ir-report checks handoff
 
 # placement with its scan chain report, and the tile views
 seed:
@@ -141,6 +141,31 @@ eco-route:
 	  ECO_STOP_LOGS=$$stopped ECO_ROUTE_ALL=$(ECO_ROUTE_ALL) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 	$(ORFS) WORK_HOME=$(abspath $(ECO_WORK)) TILE_VIEWS=$(abspath $(ECO_WORK))/tile_views do-finish do-gds
+
+# Hold ECO by threshold swaps alone (vt_hold.tcl) on the routed top, in a
+# folder of its own, from ROUTE_WORK's 5_route.odb and the parasitics that
+# sign-off extracted from its layout: no wire changes, so no routing; then
+# finish and GDS there with the RVT cells' views added to the flow's.
+# Sign-off of the result:
+# make -f flow/top/route_flow.mk signoff ROUTE_WORK=<VT_WORK>.
+VT_WORK ?= $(ROUTE_WORK)_vt
+VT_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+VT_HOLD_MARGIN ?= 10
+VT_SETUP_MARGIN ?= 10
+VT_ROUNDS ?= 8
+VT_ORFS = $(ORFS) WORK_HOME=$(abspath $(VT_WORK)) TILE_VIEWS=$(abspath $(VT_WORK))/tile_views \
+  ASAP7_USE_VT="LVT SLVT RVT"
+vt-hold:
+	test -f $(VT_SPEF_DIR)/SS.spef && test -f $(VT_SPEF_DIR)/FF.spef
+	rm -rf $(VT_WORK)
+	mkdir -p $(VT_WORK)
+	cp -rp $(ROUTE_WORK)/results $(ROUTE_WORK)/objects $(ROUTE_WORK)/reports $(ROUTE_WORK)/tile_views $(VT_WORK)/
+	rm -f $(VT_WORK)/results/asap7/ltm_top/base/6_*
+	$(VT_ORFS) VT_SPEF_SS=$(abspath $(VT_SPEF_DIR))/SS.spef VT_SPEF_FF=$(abspath $(VT_SPEF_DIR))/FF.spef \
+	  VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_ROUNDS=$(VT_ROUNDS) \
+	  VT_REPORT=$(abspath $(VT_WORK))/reports/asap7/ltm_top/base/vt_hold.txt \
+	  run RUN_SCRIPT=$(CURDIR)/flow/top/vt_hold.tcl RUN_LOG_NAME_STEM=5_4_vt_hold
+	$(VT_ORFS) do-finish do-gds
 
 # The band rail's links (rail_links.tcl) on a finished top that lacks them,
 # in a folder of its own, then the GDS there; LINKS_TILE_VIEWS as
