@@ -189,10 +189,8 @@ set undone 0
 set barred [dict create]
 # every cell swapped: its first master
 set swapped [dict create]
+# (the parasitics are read again at the end of each round)
 for {set round 1} {$round <= $rounds} {incr round} {
-  if {$round > 1} {
-    vt_parasitics
-  }
   set work {}
   foreach end [find_timing_paths -path_delay min -corner bc -group_path_count 100000 \
                  -endpoint_path_count 1 -slack_max $hold_margin] {
