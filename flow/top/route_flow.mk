@@ -142,11 +142,13 @@ eco-route:
 	  run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 	$(ORFS) WORK_HOME=$(abspath $(ECO_WORK)) TILE_VIEWS=$(abspath $(ECO_WORK))/tile_views do-finish do-gds
 
-# Hold ECO by threshold swaps alone (vt_hold.tcl) on the routed top, in a
-# folder of its own, from ROUTE_WORK's 5_route.odb and the parasitics that
-# sign-off extracted from its layout: no wire changes, so no routing; then
-# finish and GDS there with the RVT cells' views added to the flow's.
-# Sign-off of the result:
+# ECO of the routed top without routing, in a folder of its own, from
+# ROUTE_WORK's 5_route.odb: the band rail's links that the router's final
+# report shows signal wires shorted to are removed (link_clear.tcl), then
+# hold is mended by threshold swaps alone (vt_hold.tcl) on the parasitics
+# that sign-off extracted from ROUTE_WORK's layout; no signal wire
+# changes. Then finish and GDS there, with the RVT cells' views added to
+# the flow's. Sign-off of the result:
 # make -f flow/top/route_flow.mk signoff ROUTE_WORK=<VT_WORK>.
 VT_WORK ?= $(ROUTE_WORK)_vt
 VT_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
@@ -161,6 +163,8 @@ vt-hold:
 	mkdir -p $(VT_WORK)
 	cp -rp $(ROUTE_WORK)/results $(ROUTE_WORK)/objects $(ROUTE_WORK)/reports $(ROUTE_WORK)/tile_views $(VT_WORK)/
 	rm -f $(VT_WORK)/results/asap7/ltm_top/base/6_*
+	$(VT_ORFS) LINK_DRC_REPORT=$(abspath $(ROUTE_WORK))/reports/asap7/ltm_top/base/5_route_drc.rpt \
+	  run RUN_SCRIPT=$(CURDIR)/flow/top/link_clear.tcl RUN_LOG_NAME_STEM=5_4_link_clear
 	$(VT_ORFS) VT_SPEF_SS=$(abspath $(VT_SPEF_DIR))/SS.spef VT_SPEF_FF=$(abspath $(VT_SPEF_DIR))/FF.spef \
 	  VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_ROUNDS=$(VT_ROUNDS) \
 	  VT_REPORT=$(abspath $(VT_WORK))/reports/asap7/ltm_top/base/vt_hold.txt \
