@@ -9,7 +9,7 @@ if {$corner ni {SS FF}} {
   exit 1
 }
 set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach library [lsort [glob $libraries/asap7sc7p5t_*_{LVT,SLVT}_${corner}_nldm_2*.lib*]] {
+foreach library [lsort [glob $libraries/asap7sc7p5t_*_{LVT,SLVT,RVT}_${corner}_nldm_2*.lib*]] {
   read_liberty $library
 }
 read_liberty $libraries/fakeram_256x64.lib

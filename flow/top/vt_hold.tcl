@@ -1,21 +1,20 @@
-# Hold ECO on the routed top by threshold-voltage swaps only: a cell on a
-# path that misses hold at the fast corner takes the same cell of a higher
-# threshold (SLVT to LVT, LVT to RVT). ASAP7's flavors of a cell have the
+# Timing ECO on the routed top by threshold-voltage swaps only: a cell on
+# a path that misses setup takes the same cell of a lower threshold (RVT
+# to LVT, LVT to SLVT), and one on a path that misses hold at the fast
+# corner one of a higher threshold (SLVT to LVT, LVT to RVT). ASAP7's
+# flavors of a cell have the
 # same outline and pins and differ only in their threshold layers, so no
 # wire changes and the routed database stays routed; the stage writes this
 # folder's 5_route.odb, which the flow's finish and GDS steps take up.
 #
 # A path's cells are taken from its endpoint back to its start (the
-# launching register last), and a path is left once its hold slack
-# reaches VT_HOLD_MARGIN. A cell is swapped only where the worst setup
-# slack through it, over both corners, is at least VT_SETUP_MARGIN +
-# VT_SETUP_RESERVE before the round's swaps; after them, swapped cells on
-# paths under VT_SETUP_MARGIN go back.
+# launching register last); the rounds are described at vt_pass below.
 #
 # VT_SPEF_SS, VT_SPEF_FF: sign-off's parasitics of the routed top (one
 #   SPEF a corner); without them (VT_SPEF_SS empty) the database's own
 #   estimates are used, for trials only
-# VT_HOLD_MARGIN, VT_SETUP_MARGIN, VT_SETUP_RESERVE (default 25): ps
+# VT_HOLD_MARGIN, VT_SETUP_MARGIN, VT_RESERVE (default 25): ps
+# VT_STEPS: steps a path a round (default 2); VT_PASSES: see below
 # VT_STAGE: the results name to start from (default 5_route)
 # VT_ROUNDS: passes over the endpoints that still miss (default 8)
 # VT_REPORT: the list of swaps and the figures before and after
@@ -170,123 +169,283 @@ proc vt_path_cells {path} {
   return $cells
 }
 
-# Paths found before an edit or a query must not be read after it: a swap
-# rebuilds the cell's timing arcs, and the second trial of this stage
-# stopped in an assertion of the timer (TableBlock<Edge>) when it read a
-# path found before its swaps. A round therefore reads the parasitics
-# again, records the endpoints under VT_HOLD_MARGIN with their paths'
-# cells by name, and the setup slack through each cell, before any swap.
-# Then each such endpoint gets one step on one cell: the first from the
-# endpoint back whose setup slack is at least VT_SETUP_MARGIN +
-# VT_SETUP_RESERVE, and none where a cell of its path already stepped in
-# this round. After the round's swaps and a fresh read, the cells that
-# stepped and lie on a path under VT_SETUP_MARGIN step back and are not
-# swapped again.
-set reserve [expr {[info exists ::env(VT_SETUP_RESERVE)] ? $::env(VT_SETUP_RESERVE) : 25}]
-puts $report "setup reserve $reserve ps"
-set swaps 0
-set undone 0
-set barred [dict create]
-# every cell swapped: its first master
-set swapped [dict create]
-# (the parasitics are read again at the end of each round)
-for {set round 1} {$round <= $rounds} {incr round} {
+# the next faster flavor of a master, or "" where there is none
+proc vt_faster {master_name} {
+  if {[regexp {^(.*)_ASAP7_75t_R$} $master_name -> base]} {
+    set next ${base}_ASAP7_75t_L
+  } elseif {[regexp {^(.*)_ASAP7_75t_L$} $master_name -> base]} {
+    set next ${base}_ASAP7_75t_SL
+  } else {
+    return ""
+  }
+  if {[[ord::get_db] findMaster $next] eq "NULL" || [get_lib_cells -quiet */$next] eq ""} {
+    return ""
+  }
+  return $next
+}
+
+proc vt_pin_hold_slack {pin} {
+  return [vt_endpoint_hold_slack $pin]
+}
+
+# endpoints under a margin, with their paths' cells by name: setup over
+# both corners, hold at the fast corner
+proc vt_misses {kind margin} {
   set work {}
-  foreach end [find_timing_paths -path_delay min -corner bc -group_path_count 100000 \
-                 -endpoint_path_count 1 -slack_max $hold_margin] {
+  if {$kind eq "hold"} {
+    set ends [find_timing_paths -path_delay min -corner bc -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max $margin]
+  } else {
+    set ends [find_timing_paths -path_delay max -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max $margin]
+  }
+  foreach end $ends {
     lappend work [list [get_full_name [[$end vertex] pin]] [sta::time_sta_ui [$end slack]] \
                     [vt_path_cells [$end path]]]
   }
-  set setup_slack [dict create]
-  foreach item $work {
-    foreach cell [lindex $item 2] {
-      lassign $cell name pin_name
-      if {![dict exists $setup_slack $name]} {
-        dict set setup_slack $name [vt_pin_setup_slack [vt_pin $pin_name]]
+  return $work
+}
+
+# Paths found before an edit or a query must not be read after it: a swap
+# rebuilds the cell's timing arcs, and the second trial of this stage
+# stopped in an assertion of the timer (TableBlock<Edge>) when it read a
+# path found before its swaps. A round therefore records the endpoints
+# under the pass's margin with their paths' cells by name, and the other
+# check's slack through each cell, before any swap. Then each such
+# endpoint gets up to VT_STEPS steps, on the cells from the endpoint back
+# whose other slack is at least that check's margin + VT_RESERVE, and none
+# where a cell of its path already stepped in this round. After the
+# round's swaps the parasitics are read again, and the cells that stepped
+# and lie on a path under the other check's margin step back and are not
+# swapped again in this pass.
+#
+# kind hold: slower flavors for paths under VT_HOLD_MARGIN at the fast
+# corner, guarded by setup; kind setup: faster flavors for paths under
+# VT_SETUP_MARGIN, guarded by hold.
+set steps_per_path [expr {[info exists ::env(VT_STEPS)] ? $::env(VT_STEPS) : 2}]
+set reserve [expr {[info exists ::env(VT_RESERVE)] ? $::env(VT_RESERVE) : 25}]
+puts $report "reserve $reserve ps, up to $steps_per_path steps a path a round"
+set swaps 0
+set undone 0
+# every cell swapped: its first master
+set swapped [dict create]
+proc vt_pass {kind} {
+  global hold_margin setup_margin reserve rounds steps_per_path swaps undone swapped report block
+  if {$kind eq "hold"} {
+    set margin $hold_margin
+    set other setup
+    set other_margin $setup_margin
+  } else {
+    set margin $setup_margin
+    set other hold
+    set other_margin $hold_margin
+  }
+  set barred [dict create]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set work [vt_misses $kind $margin]
+    set guard [dict create]
+    foreach item $work {
+      foreach cell [lindex $item 2] {
+        lassign $cell name pin_name
+        if {![dict exists $guard $name]} {
+          if {$kind eq "hold"} {
+            dict set guard $name [vt_pin_setup_slack [vt_pin $pin_name]]
+          } else {
+            dict set guard $name [vt_pin_hold_slack [vt_pin $pin_name]]
+          }
+        }
+      }
+    }
+    set stepped [dict create]
+    foreach item $work {
+      lassign $item endpoint_name slack cells
+      set done 0
+      foreach cell $cells {
+        if {[dict exists $stepped [lindex $cell 0]]} {
+          set done 1
+          break
+        }
+      }
+      if {$done} {
+        continue
+      }
+      set taken 0
+      foreach cell $cells {
+        if {$taken >= $steps_per_path} {
+          break
+        }
+        set name [lindex $cell 0]
+        if {[dict exists $barred $name] || [dict exists $stepped $name] ||
+            [dict get $guard $name] < $other_margin + $reserve} {
+          continue
+        }
+        set old [[[$block findInst $name] getMaster] getName]
+        if {$kind eq "hold"} {
+          set new [vt_slower $old]
+        } else {
+          set new [vt_faster $old]
+        }
+        if {$new eq ""} {
+          continue
+        }
+        vt_swap $name $new
+        dict set stepped $name $old
+        if {![dict exists $swapped $name]} {
+          dict set swapped $name $old
+        }
+        incr swaps
+        incr taken
+        puts $report [format "%s round %d: %-60s %-26s -> %-26s for %s (%s %.2f ps, %s through the cell %.2f ps)" \
+          $kind $round $name $old $new $endpoint_name $kind $slack $other [dict get $guard $name]]
+      }
+    }
+    vt_parasitics
+    set back {}
+    foreach item [vt_misses $other $other_margin] {
+      foreach cell [lindex $item 2] {
+        if {[dict exists $stepped [lindex $cell 0]]} {
+          lappend back [lindex $cell 0]
+        }
+      }
+    }
+    set back [lsort -unique $back]
+    foreach name $back {
+      set previous [dict get $stepped $name]
+      puts $report [format "%s round %d: %-60s back to %-26s for %s" $kind $round $name $previous $other]
+      vt_swap $name $previous
+      if {$previous eq [dict get $swapped $name]} {
+        dict unset swapped $name
+      }
+      dict set barred $name 1
+      incr undone
+    }
+    if {[llength $back] > 0} {
+      vt_parasitics
+    }
+    utl::info FLW 84 "vt_hold $kind round $round: [llength $work] endpoints under the margin, [dict size $stepped] steps, [llength $back] back; [vt_figures]"
+    puts $report "$kind round $round: [llength $work] endpoints under the $kind margin, [dict size $stepped] steps, [llength $back] back for $other; [vt_figures]"
+    flush $report
+    if {[dict size $stepped] == 0} {
+      break
+    }
+  }
+}
+
+# The pins over the slew limit, by name, from the timer's own report
+proc vt_slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)$} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  set pins [lsort -unique $pins]
+  set counted [sta::max_slew_violation_count]
+  if {[llength $pins] == 0 && $counted > 0} {
+    utl::error FLW 98 "vt_hold: no slew pin read from the report, $counted counted."
+  }
+  utl::info FLW 100 "vt_hold slew: [llength $pins] pins read, $counted counted."
+  return $pins
+}
+
+# Slew: the driver of each net with a pin over the slew limit steps to a
+# faster flavor (up to two steps), where the hold slack through it is at
+# least VT_HOLD_MARGIN + VT_RESERVE; then the parasitics are read again.
+# A faster flavor drives a little harder; a pin that stays over needs a
+# larger cell or a buffer, which moves wires.
+proc vt_slew_pass {} {
+  global hold_margin reserve swaps swapped report block
+  set drivers [dict create]
+  foreach pin_name [vt_slew_pins] {
+    set pin [vt_pin $pin_name]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set cell [get_cells -quiet -of_objects $driver]
+      if {$cell ne ""} {
+        dict set drivers [get_full_name $cell] [list $pin_name [get_full_name $driver]]
       }
     }
   }
-  set stepped [dict create]
-  foreach item $work {
-    lassign $item endpoint_name hold cells
-    set done 0
-    foreach cell $cells {
-      if {[dict exists $stepped [lindex $cell 0]]} {
-        set done 1
-        break
-      }
-    }
-    if {$done} {
+  set guard [dict create]
+  dict for {name item} $drivers {
+    dict set guard $name [vt_pin_hold_slack [vt_pin [lindex $item 1]]]
+  }
+  set stepped 0
+  dict for {name item} $drivers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict get $guard $name] < $hold_margin + $reserve} {
+      puts $report [format "slew: %-60s not stepped (hold through it %.2f ps) for %s" $name [dict get $guard $name] [lindex $item 0]]
       continue
     }
-    foreach cell $cells {
-      set name [lindex $cell 0]
-      if {[dict exists $barred $name] ||
-          [dict get $setup_slack $name] < $setup_margin + $reserve} {
-        continue
-      }
-      set old [[[$block findInst $name] getMaster] getName]
-      set new [vt_slower $old]
+    for {set step 0} {$step < 2} {incr step} {
+      set old [[$inst getMaster] getName]
+      set new [vt_faster $old]
       if {$new eq ""} {
-        continue
+        break
       }
       vt_swap $name $new
-      dict set stepped $name $old
       if {![dict exists $swapped $name]} {
         dict set swapped $name $old
       }
       incr swaps
-      puts $report [format "round %d: %-60s %-26s -> %-26s for %s (hold %.2f ps, setup through the cell %.2f ps)" \
-        $round $name $old $new $endpoint_name $hold [dict get $setup_slack $name]]
-      break
+      incr stepped
+      puts $report [format "slew: %-60s %-26s -> %-26s for %s" $name $old $new [lindex $item 0]]
     }
   }
   vt_parasitics
-  set back {}
-  foreach end [find_timing_paths -path_delay max -group_path_count 100000 \
-                 -endpoint_path_count 1 -slack_max $setup_margin] {
-    foreach cell [vt_path_cells [$end path]] {
-      if {[dict exists $stepped [lindex $cell 0]]} {
-        lappend back [lindex $cell 0]
-      }
-    }
-  }
-  foreach name [lsort -unique $back] {
-    set previous [dict get $stepped $name]
-    puts $report [format "round %d: %-60s back to %-26s for setup" $round $name $previous]
-    vt_swap $name $previous
-    if {$previous eq [dict get $swapped $name]} {
-      dict unset swapped $name
-    }
-    dict set barred $name 1
-    incr undone
-  }
-  if {[llength $back] > 0} {
-    vt_parasitics
-  }
-  utl::info FLW 84 "vt_hold round $round: [llength $work] endpoints under the margin, [dict size $stepped] steps, [llength [lsort -unique $back]] back; [vt_figures]"
-  puts $report "round $round: [llength $work] endpoints under the hold margin, [dict size $stepped] steps, [llength [lsort -unique $back]] back for setup; [vt_figures]"
+  utl::info FLW 99 "vt_hold slew: [dict size $drivers] drivers, $stepped steps; [vt_figures]"
+  puts $report "slew: [dict size $drivers] drivers, $stepped steps; [vt_figures]"
   flush $report
-  if {[dict size $stepped] == 0} {
-    break
+}
+
+# VT_PASSES: the passes in order (default "slew setup hold"): slew and
+# setup first, since their faster cells take hold slack that the hold
+# pass then mends
+set passes [expr {[info exists ::env(VT_PASSES)] ? $::env(VT_PASSES) : "slew setup hold"}]
+foreach kind $passes {
+  if {$kind eq "slew"} {
+    vt_slew_pass
+  } elseif {$kind in {setup hold}} {
+    vt_pass $kind
+  } else {
+    utl::error FLW 97 "vt_hold: unknown pass $kind."
   }
 }
-set kept_back $undone
 
 set left {}
 foreach end [find_timing_paths -path_delay min -corner bc -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-  lappend left [list [get_full_name [[$end vertex] pin]] [sta::time_sta_ui [$end slack]]]
+  lappend left [list hold [get_full_name [[$end vertex] pin]] [sta::time_sta_ui [$end slack]]]
 }
-puts $report "after: $swaps swaps in [dict size $swapped] cells, $kept_back cells back for setup; [vt_figures]"
-puts $report "hold endpoints under 0 at the fast corner after the swaps: [llength $left]"
-foreach item [lrange $left 0 19] {
-  puts $report [format "  %-70s %.2f ps" {*}$item]
+foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  lappend left [list setup [get_full_name [[$end vertex] pin]] [sta::time_sta_ui [$end slack]]]
+}
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> flavor]} {
+    incr cells
+    if {$flavor eq "SL"} {
+      incr slvt
+    }
+  }
+}
+puts $report "after: $swaps swaps in [dict size $swapped] cells, $undone steps back; [vt_figures]"
+puts $report [format "SLVT share of the standard cells: %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+puts $report "endpoints under 0 after the swaps: [llength $left]"
+foreach item [lrange $left 0 39] {
+  puts $report [format "  %-5s %-70s %.2f ps" {*}$item]
 }
 close $report
 # the worst paths as this session reads them after the swaps, for the log
 report_checks -path_delay max -group_path_count 2 -format end
 report_checks -path_delay min -corner bc -group_path_count 2 -format end
-utl::info FLW 85 "vt_hold after: $swaps swaps, $kept_back taken back; [vt_figures]"
+utl::info FLW 85 "vt_hold after: $swaps swaps, $undone back; [vt_figures]"
 
 set out [expr {[info exists ::env(VT_OUT)] ? $::env(VT_OUT) : "5_route"}]
 orfs_write_db $::env(RESULTS_DIR)/$out.odb
