@@ -272,3 +272,25 @@ placement parasitics and ideal clocks.
      - --
      - 1,174,350 um of global route
      - same
+   * - top, detailed route of the rebuilt global route (``build/top_route``)
+     - ``ltm_top``
+     - dce6129 (flow c3f2f27)
+     - GDS, whole sign-off (``build/signoff/ltm_top``): SIGNOFF FAIL, 24 passed
+     - -35.5 (33 endpoints)
+     - -415
+     - -28.9 (FF, 108 endpoints), -15.6 (TT)
+     - 0
+     - 28 router shorts (M3, tile pin nets against band rail links); ``drc`` pass
+     - 56,514 placed, 59.8%; 945,378 um, 626,669 vias
+     - *Top clock tree and routing*, section *Detailed route of the rebuilt top*; *Top sign-off*, section *Sign-off of the detailed route*
+   * - top after the ECO by threshold swaps and link removal (``build/top_route_vt``)
+     - ``ltm_top``
+     - dce6129 (flow f92fcb9)
+     - GDS, whole sign-off (``build/signoff/ltm_top_vt``)
+     - -10.3 (1 endpoint)
+     - -10.3
+     - -19.5 (FF, 14 endpoints)
+     - 0
+     - see the record
+     - 56,514 placed; 895 swaps
+     - *Top clock tree and routing*, section *ECO by threshold swaps*; *Top sign-off*, section *Sign-off after the ECO*

@@ -436,18 +436,122 @@ and 479 hold buffers on 466, it read +5.0 ps setup, TNS 0 and +5.0 ps
 hold, with 655 cells new or resized and 4,482 nets to route again
 (neighbours' included).
 
+Sign-off of the detailed route
+------------------------------
+
+The rebuilt top (run record *Top clock tree and routing*, section
+*Detailed route of the rebuilt top*; folder ``build/top_route``, RTL
+dce6129, flow c3f2f27) with the tile's committed views and its routed
+layout from ``build/tile``:
+
+.. code-block:: text
+
+   make -f flow/top/route_flow.mk signoff SIGNOFF_OUT=build/signoff/ltm_top NUM_CORES=12 SIGNOFF_ARGS=--record
+
+The run took 3,937 s to its last check (``drc``), with the ECO of the
+next section running beside it from 15 minutes in.
+
+.. code-block:: text
+
+   SIGNOFF FAIL ltm_top (not signed off): 24 passed; failed: lvs, levels; open: routing, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+- ``routing`` and ``lvs``: the router's 28 M3 shorts between tile pin nets
+  and band rail links (``rules/Short/M3`` and ``shorts``: 28), which
+  ``lvs`` reads as one short joining ``VSS`` to ``net133``, ``net1638``
+  and ``net1708`` and the rest.
+- ``levels``: ``ltm_tile: no run of its own has judged this GDS``. The
+  tile's sign-off folder (``build/signoff/ltm_tile``) held no report at
+  the time; the tile's whole run was started again (next section).
+- ``slack``: setup at SS in ``func`` -35.5 ps on 33 of 17,856 endpoints
+  (TNS -415 ps), worst ``cfg_return_valid[6]`` into
+  ``u_csr.read_data[3]`` through a chain of seven placement buffers; hold
+  at FF -28.9 ps on 108 endpoints (-850 ps in all) and at TT -15.6 ps on
+  14, in both modes, worst ``u_collect.sign_on_way[5]`` into
+  ``sign_arrived[5]`` (three cells, capture clock 103 ps after the launch
+  clock). Hold at SS +2.6 ps, setup at TT +122.4 ps and at FF +164.2 ps,
+  output setup +33.2 ps at SS, every ``shift`` setup over +0.67 ns.
+- ``electrical``: 9 pins over the 320 ps slew limit at SS (3 at TT, 2 at
+  FF), worst ``u_control.g_tile[7].local_wdata[10]``'s input at 0.400 ns.
+- Passed: ``ir`` (VDD 0.781%, 5.46 mV at ``clk_core_tap_130``; VSS
+  0.825%, 5.78 mV at ``clk_core_tap_235``; limit 1.8%), ``power``
+  (81.81 mW at TT on the workload, 63.19 mW of it the macros' own
+  figures), ``drc`` (275 of 1,372 windows), ``clocks`` (port skew of
+  ``clk_core`` 28.6 ps at SS, limit 44.4 ps; clock slew 38.9 ps),
+  ``placement``, ``grid``, ``equiv``, ``gatesim``, ``mutants``, ``bench``,
+  ``coverage`` and the rest.
+
+Figures: 56,514 placed cells, 59.8% utilization, 945,378 um of wire and
+626,669 vias, clock latency 0.839 ns at SS. The run wrote the top's
+figures to ``runs/signoff.csv``; the run after the ECO wrote them again.
+
+The project's own scripts on this layout: ``make -f
+flow/top/route_flow.mk ir-report SIGNOFF_OUT=build/signoff/ltm_top``
+(drop at every tile and SRAM from the run's IR results, limit 1.8%): no
+failure, tiles 0.009% to 0.029% at their pins, SRAMs up to 0.356% (VDD,
+``u_bank_18``) and 0.386% (VSS, ``u_bank_19``). ``make -f
+flow/top/route_flow.mk flat`` (``build/top_route_flat``): ``cfg_rdata``
+into ``cfg_return_data`` misses setup in ``func`` at SS at five tiles,
+worst T1 -31.5 ps (``cfg_rdata[9]`` into ``cfg_return_data[25]``), then
+T6 -22.2, T7 -15.4, T5 -13.0, T2 -3.9 ps; ``res_data[8]`` of T3 into
+``sign_word[104]`` misses hold at FF in ``func`` by 2.0 ps; ``shift`` passes at SS and FF.
+How far the tile's views and flat timing differ on each of these paths
+was not read here; on the layout after the ECO (next section) the one
+``cfg_`` return left reads -15.4 ps flat and -10.3 ps at sign-off (T7's
+``cfg_rdata[2]`` into ``cfg_return_data[114]``).
+
+Sign-off after the ECO
+----------------------
+
+The layout of ``build/top_route_vt`` (run record *Top clock tree and
+routing*, section *ECO by threshold swaps*: the 28 links removed and 895
+threshold swaps, flow f92fcb9):
+
+.. code-block:: text
+
+   make -f flow/top/route_flow.mk signoff ROUTE_WORK=build/top_route_vt SIGNOFF_OUT=build/signoff/ltm_top_vt NUM_CORES=10 SIGNOFF_ARGS=--record
+
+started beside the end of the run above and the tile's whole run (below).
+Before this run the pending row for ``ltm_top:routing`` was removed and
+the rows for ``slack``, ``electrical`` and flat timing were written for
+this layout.
+
+- ``routing``: 6 of 6 items pass (no violation); ``lvs``: 7 of 7 pass.
+- ``slack`` (open): setup at SS in ``func`` -10.3 ps, 1 of 17,856
+  endpoints (T7's ``cfg_rdata[2]`` into ``cfg_return_data[114]``); hold at
+  FF -19.5 ps on 14 endpoints, -89.6 ps in all, in both modes, worst
+  ``u_collect.sign_on_way[5]`` into ``sign_arrived[5]``; hold at TT now
+  met. These are the ECO session's own last figures to the picosecond.
+- ``electrical`` (open): 3 pins over the slew limit at SS and TT, 2 at
+  FF, worst ``u_control.g_tile[7].local_wdata[10]``'s input at 0.400 ns.
+- ``ir``: VDD 0.78% (5.46 mV), VSS 0.83% (5.78 mV), as before the ECO.
+- ``power``, ``gatesim``, ``equiv``, ``grid``, ``macros``, ``bench``,
+  ``coverage``, ``corners``, ``parasitics``, ``placement``, ``structure``,
+  ``crossings``, ``design``, ``size``, ``lock``: pass.
+
+The project's own scripts on this layout (flow f92fcb9): ``make -f
+flow/top/route_flow.mk flat ROUTE_WORK=build/top_route_vt``: T7's
+``cfg_rdata[2]`` into ``cfg_return_data[114]`` misses setup in ``func`` at
+SS by 15.4 ps, the only failure; worst hold +1.6 ps at FF in ``func``
+(T3's ``res_out``), ``shift`` passes at both corners. ``make -f
+flow/top/route_flow.mk ir-report ROUTE_WORK=build/top_route_vt
+SIGNOFF_OUT=build/signoff/ltm_top_vt``: no failure, tiles at most
+0.029%, SRAMs at most 0.356% (VDD) and 0.386% (VSS). ``make -f
+flow/top/route_flow.mk checks ROUTE_WORK=build/top_route_vt``: all
+floorplan checks pass, SLVT 3,891 of 56,514 instances (6.9%).
+
+The tile's whole run was repeated on the same GDS (``signoff run
+signoff/ltm_tile.toml -j 4 --out build/signoff/ltm_tile``), since the
+top's ``levels`` check found no tile run on record.
+
 Open
 ----
 
-- Setup, output setup and hold (``ltm_top:slack``) and slew
-  (``ltm_top:electrical``): the timing ECO (``make -f
-  flow/top/route_flow.mk eco ECO_TILE_VIEWS=build/tile_views``), whose
-  first run stopped in detailed routing (run record *Top clock tree and
-  routing*, section *Timing ECO, first attempt*), is to run to its end,
-  with sign-off after it.
-- The flat ``cfg_`` returns at six tiles (``top_flat_timing``): the views
-  that the layout was built with read the tile's outputs early; the ECO
-  with the new views repairs against the corrected arcs, and the flat run
-  follows it.
-- The router's last two violations (``ltm_top:routing``): the ECO routes
-  that net again.
+- Hold at FF on 14 endpoints and setup at SS on one (``ltm_top:slack``),
+  3 slew pins (``ltm_top:electrical``) and T7's flat ``cfg_`` return
+  (``top_flat_timing``) on ``build/top_route_vt``: the threshold swaps have
+  no step left on those paths; the timing ECO with new cells and routing
+  (``eco``, with ``ECO_SPEF_DIR=build/signoff/ltm_top_vt/parasitics``) and
+  sign-off after it.
+- ``levels`` of the top needs the tile's own run on record with the same
+  GDS, which is kept in ``build/signoff/ltm_tile``; that folder was found
+  empty at the start of this work.

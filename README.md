@@ -15,17 +15,18 @@ and the die-to-die adapter.
 The picture is the placement of the top at RTL commit dce6129 (run
 `build/top_r11` of *Top placement with local copies of the broadcasts*),
 folded into four rows of about 490 um each. The routed strip, drawn the
-same way, is `runs/top_routed.png` (run `build/top_grt4`).
+same way, is `runs/top_routed.png` (run `build/top_route`, the detailed
+route of flow c3f2f27).
 
 ## Targets
 
 Figures name the run record in `runs/` that holds them and the commit of the
 RTL or flow they were made from. Placement figures use placement parasitics
 and ideal clocks, and the top's figures rest on the tile's abstract views and
-on the typical-only SRAM model, so they are estimates. The rows on the
-routed top (`build/top_grt4` and the folders made from it) describe a
-layout that was lost with its machine; the top is being routed again
-(section *Status*).
+on the typical-only SRAM model, so they are estimates. The routed top's
+rows come from `build/top_route` (detailed route, flow c3f2f27) and
+`build/top_route_vt` (the same layout after an ECO by threshold swaps,
+flow f92fcb9), each judged by a whole `signoff run`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -38,16 +39,16 @@ layout that was lost with its machine; the top is being routed again
 | tile power, workload | (input to the top's drop) | 15.23 mW at TT | same |
 | parent size | about 13,000 placed | 34,146 logic cells, 57,463 placed with 5,244 port buffers, 5,163 repeaters, 0 hold buffers and 12,910 taps, over four times the requirements' figure (design review R5: the size is corrected from the first placement) | *Top placement with local copies of the broadcasts*, `build/top_r11`; dce6129 |
 | parent size, sign-off check | at most 1.5 times the planned 26,000 cells, buffers and ties aside | 34,146 of at most 39,000 (pass), 36,414 cells after synthesis | `signoff run --only size` on `build/top_r11`'s netlist; dce6129 |
-| SLVT share | at most 35% of instances | tile 10.2% placed, 9.5% routed; top 7.1% placed | floorplan checks; a7f33f6 |
+| SLVT share | at most 35% of instances | tile 10.2% placed, 9.5% routed; top 7.1% placed, 6.9% after the routed ECO (3,891 of 56,514) | floorplan checks; a7f33f6; `make -f flow/top/route_flow.mk checks ROUTE_WORK=build/top_route_vt` (all pass), f92fcb9 |
 | strip | about 28:1, channels at most 10 um | 1950.534 x 69.660 um (28.0:1), channels 5.130 um | same |
 | top timing, 888 ps at SS | placed WNS no worse than -44 ps | +0.9 ps, TNS 0 (was -1,409 ps on the first placement) | same |
 | top clock tree, 888 ps at SS | sign-off slack (the tree stage's own figures are estimates) | tree stage: WNS -58.1 ps, TNS -336 ps, hold +10.1 ps, 7,572 hold buffers; branches within -22.4 and +31.7 ps of the 823.9 ps target before useful skew | *Top clock tree and routing*, `build/top_route`; flow e660132 |
 | top global route | no overflow (R9) | 0 overflow, 1,055,876 um; on its parasitics WNS -65.1 ps, TNS -3,871 ps, hold +7.6 ps before repair, and -7.3 ps, -11.0 ps, +15.0 ps after the flow's repair (475 buffers); rebuilt with repair margins: 0 overflow, 1,059,686 um, after repair +16.6 ps, TNS 0, hold +5.55 ps (SS) and +5.68 ps (FF) | same, `build/top_grt2` and `build/top_grt4`, flow eb05e7a; rebuilt `build/top_route`, flow fa84093 |
-| top detailed route | no violations | 2 router violations after 57 iterations (3 h 29 min on 14 threads), both M3 spacing between one net and T5's top edge; 944,497 um, 619,693 vias, no antenna violation; the edge pins are moved clear of the grid first (453 front-end, 21 adapter pins) | *Top clock tree and routing*, `build/top_grt4`; flow a8bdd4c |
-| top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; the one failure is `record`'s pending-row item (`nothing fails under the pending row ltm_top:record`), after the run wrote the top's 17 figures to `runs/signoff.csv` (the row is now removed); open `routing` (2 violations), `slack`, `electrical`; `ir`, `placement`, `lvs` and `drc` (275 of 1,372 windows) pass | *Top sign-off*, section *Second whole run*, `build/top_so_links2` on `build/top_grt4_links2`; f6c22f3 |
-| top timing, routed, 888 ps | sign-off slack | with the routed tile's views: setup at SS -119.6 ps (120 endpoints, TNS -2,767 ps), output setup -19.3 ps, hold at FF -12.5 ps (697 endpoints) and at TT -4.1 ps; 71 pins over the slew limit at SS (the first whole run, with views from placement estimates: -90.7 ps, -7.9 ps, 72 pins) | same |
-| tile-to-parent paths, flat | positive slack | routed: `cfg_` out misses setup at SS at six tiles, worst -123.6 ps (T0); every other check passes in both modes at SS and FF, worst hold +21.9 ps at FF; the tile's old views read T0's `cfg_rdata[6]` 41 ps early | *Top sign-off*, `build/top_grt4_flat` |
-| static IR, top share | 1.8% per rail at the workload's power | sign-off: VDD 1.091%, VSS 1.317% (both inside tiles), with M3 links feeding the band's top VSS rail under the tiles (was VSS 5.83% without them) | *Top early static IR drop*, section *Routed top: the band's top VSS rail*; `build/top_so_links2` |
+| top detailed route | no violations | 28 router violations after 64 iterations (2 h 57 min on 14 threads), all M3 shorts between tile pin nets and band rail links on the pins' tracks; 945,378 um, 626,669 vias, no antenna violation; `link_clear.tcl` removes those 28 links (84 shapes), after which sign-off's router check reads 0 violations | *Top clock tree and routing*, sections *Detailed route of the rebuilt top* and *ECO by threshold swaps*; `build/top_route`, flow c3f2f27; `build/top_route_vt`, flow f92fcb9 |
+| top sign-off, whole run | SIGNOFF PASS | detailed route: SIGNOFF FAIL, 24 passed; failed `lvs` (the 28 link shorts), `levels` (no tile run on record then); open `routing`, `slack`, `electrical`. After the ECO: see *Status* (`routing`, `lvs`, `ir` pass; `slack`, `electrical` open) | *Top sign-off*, sections *Sign-off of the detailed route* and *Sign-off after the ECO*; `build/signoff/ltm_top`, `build/signoff/ltm_top_vt` |
+| top timing, routed, 888 ps | sign-off slack | after the ECO by threshold swaps: setup at SS -10.3 ps (1 endpoint, T7's `cfg_rdata[2]` into `cfg_return_data[114]`), hold at FF -19.5 ps (14 endpoints, `sign_arrived[5]`), hold at TT and SS met, `shift` setup over +0.67 ns; 3 pins over the slew limit at SS (0.40 ns). Before it: -35.5 ps (33 endpoints, TNS -415 ps), hold at FF -28.9 ps (108), at TT -15.6 ps (14); 9 slew pins | same |
+| tile-to-parent paths, flat | positive slack | after the ECO: T7's `cfg_rdata[2]` into `cfg_return_data[114]` misses setup at SS by 15.4 ps; every other check passes in both modes at SS and FF, worst hold +1.6 ps at FF. Before it: five tiles' `cfg_` returns missed setup, worst T1 -31.5 ps, and T3's `res_data[8]` hold at FF by 2.0 ps | *Top sign-off*, `build/top_route_vt_flat`, `build/top_route_flat` |
+| static IR, top share | 1.8% per rail at the workload's power | sign-off: VDD 0.78% (5.46 mV), VSS 0.83% (5.78 mV), both at clock taps in the center block, the same before and after the ECO; own drop report: tiles at most 0.029%, SRAMs at most 0.356% (VDD) and 0.386% (VSS), no failure | *Top sign-off*, section *Sign-off of the detailed route*; `build/signoff/ltm_top`, `build/signoff/ltm_top_vt` |
 | absorption | at most 96 cycles | 27 cycles | bench, workload run; dce6129 |
 | settings loop | at most 9 cycles | 8 cycles | bench, train run; dce6129 |
 | bench | BENCH PASS, under 40 s | 10 runs pass, about 33 s | bench at both levels; 9f66867 |
@@ -57,32 +58,37 @@ layout that was lost with its machine; the top is being routed again
 
 ## Status
 
-The tile is signed off (SIGNOFF PASS), again from a clean checkout on a
-third machine (flow 2ccc708, `build/signoff/ltm_tile`, the same figures).
-The top is not signed off, and at present it has no routed layout: the
-machine that held `build/` has been replaced twice, and the routed top
-(`build/top_grt4`), its sign-off folders and its timing ECO were lost
-with the first. On the third machine the top was placed, its tree built
-and globally routed again from a clean checkout and the tile's committed
-views (`views/`, flow fa84093), with the same results to the count: no
-overflow, 1,059,686 um, and on the route's parasitics setup +16.6 ps at
-SS, TNS 0, hold +5.55 ps at SS and +5.68 ps at FF (`build/top_route`,
-*Top clock tree and routing*, section *Third machine: the top from the
-committed views*; an earlier read of the same database had given
-+15.0 ps at FF, which is taken back). Those stages took 2 h 2 min on this
-machine (placement 32 minutes, tree 16, global route 74). Detailed
-routing was not started: from the tile's run, which took twice as long
-as on the earlier machine, it was estimated at about 7 hours, so a probe
-of the router's first two iterations (`route-probe`) ran instead. It took 1 h 13 min in all
-(iteration 0: 32.7 minutes, 22,994 violations; iteration 1: 40.3 minutes,
-3,119 violations), about 0.64 of their time on the earlier machine, so a
-full detailed route should take about 2 h 15 min here; the violations
-left gather where the tiles' buses enter the center block (x = 400 to
-500 um and 1,400 to 1,500 um; `runs/top_route_probe.txt`).
-Detailed routing and sign-off are next. The figures of the lost
-layout stay below, marked as such, and in `signoff/pending`: its timing,
-slew and the router's last two violations were open, and its drop passed.
-Figures come from flow commit f6c22f3 unless a line says otherwise.
+The tile is signed off (SIGNOFF PASS, flow 2ccc708, `build/signoff/ltm_tile`;
+its whole run was repeated this time on the same GDS, see the closing lines
+of this section). The top is routed but not signed off. Its figures come
+from flow c3f2f27 (detailed route) and f92fcb9 (the ECO on it).
+
+- Detailed route of the rebuilt top (`build/top_route`): 64 iterations in
+  2 h 57 min on 14 threads, 945,378 um, 626,669 vias, 28 violations left,
+  all M3 shorts where a tile's bottom-edge pin stands on the track of one
+  of the band rail's links and its net must climb that track. Whole
+  sign-off (`build/signoff/ltm_top`): SIGNOFF FAIL, 24 passed; `lvs` and
+  `routing` fail on those shorts, `levels` because no tile run was on
+  record; setup at SS -35.5 ps (33 endpoints), hold at FF -28.9 ps (108)
+  and at TT -15.6 ps, 9 slew pins; `ir`, `drc`, `power`, `clocks` pass.
+- ECO without routing (`make -f flow/top/route_flow.mk vt-hold`,
+  `build/top_route_vt`): `flow/top/link_clear.tcl` removes the 28 links,
+  and `flow/top/vt_hold.tcl` swaps cells between ASAP7's LVT, RVT and
+  SLVT flavors, which share outline and pins, on sign-off's parasitics
+  (895 swaps in 871 cells). Whole sign-off of the result
+  (`build/signoff/ltm_top_vt`): `routing` (0 violations), `lvs` and `ir`
+  pass; setup at SS -10.3 ps on one endpoint, hold at FF -19.5 ps on 14,
+  3 slew pins (0.40 ns, drivers already SLVT), all listed in
+  `signoff/pending`. Its verdict line is in *Top sign-off*, section
+  *Sign-off after the ECO*.
+- What is left needs new cells and wires: hold buffers, a larger driver
+  for the slew pins, and T7's `cfg_` return (-15.4 ps flat). That is the
+  timing ECO with routing (`eco`, about as long as a detailed route),
+  then sign-off again.
+- The tree stage's hold repair stops with `RSZ-0064` for an unknown
+  cause; the band rail script draws links on the tiles' pin tracks in a
+  new floorplan (mended after routing by `link_clear.tcl`); `make
+  signoff` has not been run end to end from a clean checkout.
 
 The RTL is frozen at commit dce6129. After the freeze an RTL change needs a
 reason from a report, a review or a failing test. The outlines that 58% tile
@@ -217,6 +223,7 @@ on every level. Other targets:
 | `make top-place`, `make top-route`, `make top` | the top's flow from the committed tile views through placement, or to the final report, or (with the tile's layout from `make tile`) to GDS; routing on `ROUTE_CORES`, 14 threads; detailed routing alone took 3.5 hours on the machine of flow a8bdd4c, and its first two iterations 0.64 of their time there on the current machine |
 | `make -f flow/top/route_flow.mk route-probe` | the detailed router's iterations 0 to `PROBE_LAST_ITERATION` alone on the global route, and where its violations lie (`flow/top/drc_map.tcl`) |
 | `make signoff` | every level from a clean checkout to GDS (the tile beside the top's placement and routing), then `signoff run` and the project's own scripts |
+| `make -f flow/top/route_flow.mk vt-hold VT_SPEF_DIR=<sign-off out>/parasitics` | ECO of the routed top without routing, in a folder of its own: the band rail links that the router's last report shows shorted are removed (`link_clear.tcl`), then slew, setup and hold are mended by swaps between LVT, RVT and SLVT flavors of the same cells (`vt_hold.tcl`), then finish and GDS there |
 | `make -f flow/top/route_flow.mk drc-fix`, `eco`, `eco-route`, `rail-links` | routing ECO (reroutes the nets of the router's last violations), timing ECO (slew, setup and hold repair from sign-off's parasitics, with the router's last violations and the band rail's links; about as long as a detailed route, since the router routes the whole top again), the ECO's routing again from its saved database after the router stopped (`ECO_ROUTE_ALL=1`: every signal net anew) and the band rail's links alone on a finished top, each in a folder of its own, then finish and GDS there; `drc-fix` has not run; `eco`'s router stopped twice with DRT-1231 |
 
 A stage is redone when the content of its inputs changes. Results go under
