@@ -286,11 +286,11 @@ placement parasitics and ideal clocks.
    * - top after the ECO by threshold swaps and link removal (``build/top_route_vt``)
      - ``ltm_top``
      - dce6129 (flow f92fcb9)
-     - GDS, whole sign-off (``build/signoff/ltm_top_vt``)
+     - GDS, whole sign-off (``build/signoff/ltm_top_vt``): SIGNOFF FAIL, 26 passed, failed ``levels`` only
      - -10.3 (1 endpoint)
      - -10.3
      - -19.5 (FF, 14 endpoints)
      - 0
-     - see the record
+     - 0 router violations; ``drc`` pass
      - 56,514 placed; 895 swaps
      - *Top clock tree and routing*, section *ECO by threshold swaps*; *Top sign-off*, section *Sign-off after the ECO*

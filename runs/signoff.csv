@@ -24,11 +24,11 @@ ltm_top,core_area_um2,134821
 ltm_top,die_area_um2,135874
 ltm_top,excepted_endpoints,458
 ltm_top,exceptions,28
-ltm_top,hold_slack_ns,-0.028923
+ltm_top,hold_slack_ns,-0.01951
 ltm_top,max_delays_ns,5.888
 ltm_top,period_ns,0.888
 ltm_top,power_mw,81.8098
-ltm_top,setup_slack_ns,-0.035489
+ltm_top,setup_slack_ns,-0.010297
 ltm_top,synth_cells,36414
 ltm_top,timed_endpoints,40900
 ltm_top,wire_length_um,945378

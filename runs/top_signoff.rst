@@ -515,7 +515,22 @@ Before this run the pending row for ``ltm_top:routing`` was removed and
 the rows for ``slack``, ``electrical`` and flat timing were written for
 this layout.
 
-- ``routing``: 6 of 6 items pass (no violation); ``lvs``: 7 of 7 pass.
+The run took 4,687 s to its last check (``drc``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL ltm_top (not signed off): 26 passed; failed: levels; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+- ``levels`` (failed): ``ltm_tile: no run of its own has judged this GDS``.
+  The tile's whole run (below) was started 17 minutes after this run and
+  ended before this run's ``levels`` check, which did not see it. A run of
+  that check alone afterwards (``signoff run signoff/ltm_top.toml --only
+  levels`` with the same ``-D`` values, out of tree) passed it, 1 of 1;
+  that is a partial run and no verdict. Had the tile's run been on
+  record at the start, everything that failed here would have been on the
+  pending list.
+- ``routing``: 6 of 6 items pass (no violation); ``lvs``: 7 of 7 pass;
+  ``drc``: 3 of 3 pass (275 of 1,372 windows); ``clocks``: 16 of 16.
 - ``slack`` (open): setup at SS in ``func`` -10.3 ps, 1 of 17,856
   endpoints (T7's ``cfg_rdata[2]`` into ``cfg_return_data[114]``); hold at
   FF -19.5 ps on 14 endpoints, -89.6 ps in all, in both modes, worst
@@ -524,9 +539,12 @@ this layout.
 - ``electrical`` (open): 3 pins over the slew limit at SS and TT, 2 at
   FF, worst ``u_control.g_tile[7].local_wdata[10]``'s input at 0.400 ns.
 - ``ir``: VDD 0.78% (5.46 mV), VSS 0.83% (5.78 mV), as before the ECO.
-- ``power``, ``gatesim``, ``equiv``, ``grid``, ``macros``, ``bench``,
-  ``coverage``, ``corners``, ``parasitics``, ``placement``, ``structure``,
-  ``crossings``, ``design``, ``size``, ``lock``: pass.
+- ``power`` (81.81 mW at TT), ``gatesim``, ``equiv``, ``grid``,
+  ``macros``, ``bench``, ``coverage``, ``corners``, ``parasitics``,
+  ``placement``, ``structure``, ``crossings``, ``design``, ``size``,
+  ``mutants``, ``rtl``, ``sdc``, ``constrained``, ``exceptions``,
+  ``goals``, ``lock``: pass. The run wrote the top's 17 figures to
+  ``runs/signoff.csv`` (setup -0.010297 ns, hold -0.01951 ns).
 
 The project's own scripts on this layout (flow f92fcb9): ``make -f
 flow/top/route_flow.mk flat ROUTE_WORK=build/top_route_vt``: T7's
@@ -541,7 +559,14 @@ floorplan checks pass, SLVT 3,891 of 56,514 instances (6.9%).
 
 The tile's whole run was repeated on the same GDS (``signoff run
 signoff/ltm_tile.toml -j 4 --out build/signoff/ltm_tile``), since the
-top's ``levels`` check found no tile run on record.
+top's ``levels`` check found no tile run on record: ``SIGNOFF PASS
+ltm_tile: 27 passed``, ``record`` 18 of 18 (the same figures as in
+``runs/signoff.csv``: setup +30.3 ps, hold +10.2 ps, 15.23 mW,
+123,150 um).
+
+``make scan-top TOP_SCAN_WORK=build/top_route_vt`` (Icarus, about an hour
+on the earlier layouts) was started on this layout and had not ended when
+this record was written.
 
 Open
 ----

@@ -45,7 +45,7 @@ flow f92fcb9), each judged by a whole `signoff run`.
 | top clock tree, 888 ps at SS | sign-off slack (the tree stage's own figures are estimates) | tree stage: WNS -58.1 ps, TNS -336 ps, hold +10.1 ps, 7,572 hold buffers; branches within -22.4 and +31.7 ps of the 823.9 ps target before useful skew | *Top clock tree and routing*, `build/top_route`; flow e660132 |
 | top global route | no overflow (R9) | 0 overflow, 1,055,876 um; on its parasitics WNS -65.1 ps, TNS -3,871 ps, hold +7.6 ps before repair, and -7.3 ps, -11.0 ps, +15.0 ps after the flow's repair (475 buffers); rebuilt with repair margins: 0 overflow, 1,059,686 um, after repair +16.6 ps, TNS 0, hold +5.55 ps (SS) and +5.68 ps (FF) | same, `build/top_grt2` and `build/top_grt4`, flow eb05e7a; rebuilt `build/top_route`, flow fa84093 |
 | top detailed route | no violations | 28 router violations after 64 iterations (2 h 57 min on 14 threads), all M3 shorts between tile pin nets and band rail links on the pins' tracks; 945,378 um, 626,669 vias, no antenna violation; `link_clear.tcl` removes those 28 links (84 shapes), after which sign-off's router check reads 0 violations | *Top clock tree and routing*, sections *Detailed route of the rebuilt top* and *ECO by threshold swaps*; `build/top_route`, flow c3f2f27; `build/top_route_vt`, flow f92fcb9 |
-| top sign-off, whole run | SIGNOFF PASS | detailed route: SIGNOFF FAIL, 24 passed; failed `lvs` (the 28 link shorts), `levels` (no tile run on record then); open `routing`, `slack`, `electrical`. After the ECO: see *Status* (`routing`, `lvs`, `ir` pass; `slack`, `electrical` open) | *Top sign-off*, sections *Sign-off of the detailed route* and *Sign-off after the ECO*; `build/signoff/ltm_top`, `build/signoff/ltm_top_vt` |
+| top sign-off, whole run | SIGNOFF PASS | detailed route: SIGNOFF FAIL, 24 passed; failed `lvs` (the 28 link shorts), `levels` (no tile run on record then); open `routing`, `slack`, `electrical`. After the ECO: SIGNOFF FAIL, 26 passed; failed `levels` only (the tile's run was not on record when the run started; `--only levels` afterwards passes); open `slack`, `electrical`; `routing`, `lvs`, `drc`, `ir` pass | *Top sign-off*, sections *Sign-off of the detailed route* and *Sign-off after the ECO*; `build/signoff/ltm_top`, `build/signoff/ltm_top_vt` |
 | top timing, routed, 888 ps | sign-off slack | after the ECO by threshold swaps: setup at SS -10.3 ps (1 endpoint, T7's `cfg_rdata[2]` into `cfg_return_data[114]`), hold at FF -19.5 ps (14 endpoints, `sign_arrived[5]`), hold at TT and SS met, `shift` setup over +0.67 ns; 3 pins over the slew limit at SS (0.40 ns). Before it: -35.5 ps (33 endpoints, TNS -415 ps), hold at FF -28.9 ps (108), at TT -15.6 ps (14); 9 slew pins | same |
 | tile-to-parent paths, flat | positive slack | after the ECO: T7's `cfg_rdata[2]` into `cfg_return_data[114]` misses setup at SS by 15.4 ps; every other check passes in both modes at SS and FF, worst hold +1.6 ps at FF. Before it: five tiles' `cfg_` returns missed setup, worst T1 -31.5 ps, and T3's `res_data[8]` hold at FF by 2.0 ps | *Top sign-off*, `build/top_route_vt_flat`, `build/top_route_flat` |
 | static IR, top share | 1.8% per rail at the workload's power | sign-off: VDD 0.78% (5.46 mV), VSS 0.83% (5.78 mV), both at clock taps in the center block, the same before and after the ECO; own drop report: tiles at most 0.029%, SRAMs at most 0.356% (VDD) and 0.386% (VSS), no failure | *Top sign-off*, section *Sign-off of the detailed route*; `build/signoff/ltm_top`, `build/signoff/ltm_top_vt` |
@@ -59,8 +59,8 @@ flow f92fcb9), each judged by a whole `signoff run`.
 ## Status
 
 The tile is signed off (SIGNOFF PASS, flow 2ccc708, `build/signoff/ltm_tile`;
-its whole run was repeated this time on the same GDS, see the closing lines
-of this section). The top is routed but not signed off. Its figures come
+its whole run was repeated on the same GDS for the top's `levels` check:
+SIGNOFF PASS, 27 passed, setup +30.3 ps, hold +10.2 ps, 15.23 mW). The top is routed but not signed off. Its figures come
 from flow c3f2f27 (detailed route) and f92fcb9 (the ECO on it).
 
 - Detailed route of the rebuilt top (`build/top_route`): 64 iterations in
@@ -79,8 +79,9 @@ from flow c3f2f27 (detailed route) and f92fcb9 (the ECO on it).
   (`build/signoff/ltm_top_vt`): `routing` (0 violations), `lvs` and `ir`
   pass; setup at SS -10.3 ps on one endpoint, hold at FF -19.5 ps on 14,
   3 slew pins (0.40 ns, drivers already SLVT), all listed in
-  `signoff/pending`. Its verdict line is in *Top sign-off*, section
-  *Sign-off after the ECO*.
+  `signoff/pending`. Verdict: SIGNOFF FAIL, 26 passed; failed `levels`
+  (the tile's repeated run started after this run and was not seen; a
+  `--only levels` run afterwards passes it), open `slack`, `electrical`.
 - What is left needs new cells and wires: hold buffers, a larger driver
   for the slew pins, and T7's `cfg_` return (-15.4 ps flat). That is the
   timing ECO with routing (`eco`, about as long as a detailed route),
@@ -88,7 +89,9 @@ from flow c3f2f27 (detailed route) and f92fcb9 (the ECO on it).
 - The tree stage's hold repair stops with `RSZ-0064` for an unknown
   cause; the band rail script draws links on the tiles' pin tracks in a
   new floorplan (mended after routing by `link_clear.tcl`); `make
-  signoff` has not been run end to end from a clean checkout.
+  signoff` has not been run end to end from a clean checkout; the scan
+  flush (`make scan-top`) has not been run to its end on the ECO's
+  layout (the last pass is on the lost layout `build/top_grt4`).
 
 The RTL is frozen at commit dce6129. After the freeze an RTL change needs a
 reason from a report, a review or a failing test. The outlines that 58% tile
