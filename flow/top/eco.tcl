@@ -2,7 +2,8 @@
 # sign-off's extracted parasitics of the same layout (one SPEF a corner),
 # repair of slew and load, then of setup and hold; legalization of the new
 # and resized cells only; the changed nets' wires are removed and routed
-# again, together with the nets that the router's final report names; the
+# again, together with those of pins whose access points moved and the
+# nets that the router's final report names; the
 # band's top VSS rail gets its links under the tiles (band_rail.tcl); filler
 # cells go back, and the result is written as this folder's 5_route.odb,
 # which the flow's finish and GDS steps take up.
@@ -44,6 +45,28 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+
+# the access point that the router chose for each signal pin of the routed
+# layout (kept in the database by its pin access step)
+proc eco_access_points {block} {
+  set points [dict create]
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set aps {}
+      foreach ap [$iterm getPrefAccessPoints] {
+        lappend aps [list {*}[$ap getPoint] [[$ap getLayer] getName]]
+      }
+      dict set points [$inst getName]/[[$iterm getMTerm] getName] $aps
+    }
+  }
+  return $points
+}
+set access_before [eco_access_points $block]
+utl::info FLW 72 "[dict size $access_before] signal pins with their access points read."
 
 remove_fillers
 global_route -start_incremental
@@ -154,6 +177,34 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 62 "[llength $changed] cells new or resized, [dict size $nets] of their nets to route again."
 
+# Pin access again on the edited layout, as the router will run it: every
+# net with a pin whose access point differs from the routed layout's
+# loses its wires. The router stops with DRT-1231 when a
+# net's old wire meets a pin in a routing window that none of the pin's new
+# access points lies in (three runs of this stage stopped so, on pins of
+# cells that no edit touched).
+set_thread_count $::env(NUM_CORES)
+log_cmd pin_access -verbose 0
+set access_moved 0
+foreach {pin aps} [eco_access_points $block] {
+  # a macro's pins have no preferred access point in either
+  if {[dict exists $access_before $pin] && [dict get $access_before $pin] eq $aps} {
+    continue
+  }
+  if {[dict exists $access_before $pin]} {
+    incr access_moved
+  }
+  set cut [string last / $pin]
+  set iterm [[$block findInst [string range $pin 0 [expr {$cut - 1}]]] findITerm [string range $pin [expr {$cut + 1}] end]]
+  set net [$iterm getNet]
+  dict set nets [$net getName] $net
+}
+utl::info FLW 73 "$access_moved pins of cells that were there before have new access points; [dict size $nets] nets with theirs."
+
+# ECO_NEIGHBOURS=1: the nets of cells near an edited cell and of the runs
+# of abutting cells that hold one are routed again as well (the rule of
+# this stage before the pin access comparison above)
+if {[info exists ::env(ECO_NEIGHBOURS)] && $::env(ECO_NEIGHBOURS) == 1} {
 # The first run of this stage on the routed top stopped in the router's
 # third iteration (DRT-1231: command_rdata[2]'s flop had lost the access
 # point of its SE pin, a net that no edit touched). Cells beside an edited
@@ -262,6 +313,9 @@ foreach {y cells} $by_row {
   }
 }
 utl::info FLW 66 "$run_cells cells in runs of abutting cells with an edited one; [dict size $nets] nets with theirs."
+} else {
+  utl::info FLW 74 "ECO_NEIGHBOURS=0: cells beside the edited ones keep their wires unless their access points moved."
+}
 if {$::env(ECO_DRC_NETS) == 1} {
   source [file join [file dirname [info script]] drc_nets.tcl]
   set nets [dict merge $nets [drc_nets $block $::env(ECO_DRC_REPORT)]]

@@ -121,6 +121,9 @@ ECO_DRC_NETS ?= 1
 ECO_SKEW_PINS ?=
 ECO_SKEW_CELL ?= BUFx2_ASAP7_75t_R
 ECO_SKEW_COUNT ?= 1
+# ECO_NEIGHBOURS=1: cells near an edited one, and runs of abutting cells
+# that hold one, have their nets routed again too (see eco.tcl)
+ECO_NEIGHBOURS ?= 0
 # the RVT views as well, which a layout after vt-hold holds
 ECO_ORFS = $(ORFS) ASAP7_USE_VT="LVT SLVT RVT"
 eco:
@@ -136,6 +139,7 @@ eco:
 	  ECO_DRC_REPORT=$(abspath $(ROUTE_WORK))/reports/asap7/ltm_top/base/5_route_drc.rpt \
 	  ECO_RAIL_LINKS=$(ECO_RAIL_LINKS) ECO_DRC_NETS=$(ECO_DRC_NETS) \
 	  ECO_SKEW_PINS='$(ECO_SKEW_PINS)' ECO_SKEW_CELL=$(ECO_SKEW_CELL) ECO_SKEW_COUNT=$(ECO_SKEW_COUNT) \
+	  ECO_NEIGHBOURS=$(ECO_NEIGHBOURS) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ECO_ORFS) WORK_HOME=$(abspath $(ECO_WORK)) TILE_VIEWS=$(abspath $(ECO_WORK))/tile_views do-finish do-gds
 
