@@ -46,27 +46,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# the access point that the router chose for each signal pin of the routed
-# layout (kept in the database by its pin access step)
-proc eco_access_points {block} {
-  set points [dict create]
-  foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set aps {}
-      foreach ap [$iterm getPrefAccessPoints] {
-        lappend aps [list {*}[$ap getPoint] [[$ap getLayer] getName]]
-      }
-      dict set points [$inst getName]/[[$iterm getMTerm] getName] $aps
-    }
-  }
-  return $points
-}
-set access_before [eco_access_points $block]
-utl::info FLW 72 "[dict size $access_before] signal pins with their access points read."
 
 remove_fillers
 global_route -start_incremental
@@ -177,28 +156,43 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 62 "[llength $changed] cells new or resized, [dict size $nets] of their nets to route again."
 
-# Pin access again on the edited layout, as the router will run it: every
-# net with a pin whose access point differs from the routed layout's
-# loses its wires. The router stops with DRT-1231 when a
-# net's old wire meets a pin in a routing window that none of the pin's new
-# access points lies in (three runs of this stage stopped so, on pins of
-# cells that no edit touched).
-set_thread_count $::env(NUM_CORES)
-log_cmd pin_access -verbose 0
+# Pin access again on the edited layout, as the router will run it, in a
+# session of its own (eco_access.tcl): every net with a pin whose access
+# point differs from the routed layout's loses its wires. The router stops
+# with DRT-1231 when a net's old wire meets a pin in a routing window that
+# none of the pin's new access points lies in (three runs of this stage
+# stopped so, on pins of cells that no edit touched).
+set access_db $::env(RESULTS_DIR)/5_4_eco_edited.odb
+set access_out $::env(REPORTS_DIR)/eco_access_moved.txt
+orfs_write_db $access_db
+set ::env(ACCESS_DB) $access_db
+set ::env(ACCESS_OUT) $access_out
+set ::env(ACCESS_THREADS) $::env(NUM_CORES)
+file delete $access_out
+exec openroad -exit -no_init -no_splash [file join [file dirname [info script]] eco_access.tcl] \
+  >@ stdout 2>@ stderr
+if {![file exists $access_out]} {
+  error "eco: pin access wrote no $access_out"
+}
+set f [open $access_out]
 set access_moved 0
-foreach {pin aps} [eco_access_points $block] {
-  # a macro's pins have no preferred access point in either
-  if {[dict exists $access_before $pin] && [dict get $access_before $pin] eq $aps} {
+foreach pin [split [string trim [read $f]] "\n"] {
+  if {$pin eq ""} {
     continue
   }
-  if {[dict exists $access_before $pin]} {
+  set cut [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco: no cell for $pin"
+  }
+  if {[dict exists $before [$inst getName]]} {
     incr access_moved
   }
-  set cut [string last / $pin]
-  set iterm [[$block findInst [string range $pin 0 [expr {$cut - 1}]]] findITerm [string range $pin [expr {$cut + 1}] end]]
-  set net [$iterm getNet]
+  set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
   dict set nets [$net getName] $net
 }
+close $f
+file delete $access_db
 utl::info FLW 73 "$access_moved pins of cells that were there before have new access points; [dict size $nets] nets with theirs."
 
 # ECO_NEIGHBOURS=1: the nets of cells near an edited cell and of the runs
@@ -322,13 +316,25 @@ if {$::env(ECO_DRC_NETS) == 1} {
 } else {
   utl::info FLW 67 "ECO_DRC_NETS=0: the nets of the router's last report are not added."
 }
+proc eco_wired {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+set wired [eco_wired $block]
+set destroyed 0
 foreach {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-utl::info FLW 64 "[dict size $nets] nets to route again."
+utl::info FLW 64 "[dict size $nets] nets to route again, $destroyed of $wired nets with wires lose them."
 
 # links on free M3 tracks only, so no routed wire needs to move for them
 if {$::env(ECO_RAIL_LINKS) == 1} {
@@ -339,6 +345,15 @@ if {$::env(ECO_RAIL_LINKS) == 1} {
   utl::info FLW 68 "ECO_RAIL_LINKS=0: no band rail link is drawn."
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# the other nets keep their wires (global routing may take a few more off
+# the nets it routes again; the run whose in-session pin access took every
+# wire off would have stopped here)
+set kept [eco_wired $block]
+utl::info FLW 76 "$kept nets keep their wires, of [expr {$wired - $destroyed}] left after the removal."
+if {$kept < 0.95 * ($wired - $destroyed)} {
+  error "eco: only $kept nets keep their wires"
+}
 
 # a database to start the routing again from
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
