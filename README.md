@@ -12,11 +12,12 @@ and the die-to-die adapter.
 
 ![The placed strip, folded into four rows: tiles T0 to T3, the center block with its twenty SRAMs in mirrored pairs, tiles T4 to T7](runs/top_placed.png)
 
-The picture is the placement of the top at RTL commit dce6129 (run
-`build/top_r11` of *Top placement with local copies of the broadcasts*),
-folded into four rows of about 490 um each. The routed strip, drawn the
-same way, is `runs/top_routed.png` (run `build/top_route`, the detailed
-route of flow c3f2f27).
+The picture is the placement of the top at RTL commit dce6129, rebuilt
+from a clean checkout (run `build/top`, flow 66138a9, run record *Top
+clock tree and routing*, section *Fourth machine*), folded into four rows
+of about 490 um each. The routed strip, drawn the same way, is
+`runs/top_routed.png` (run `build/top_route`, the detailed route of flow
+c3f2f27 on the machine before).
 
 ## Targets
 
@@ -45,8 +46,8 @@ flow f92fcb9), each judged by a whole `signoff run`.
 | top clock tree, 888 ps at SS | sign-off slack (the tree stage's own figures are estimates) | tree stage: WNS -58.1 ps, TNS -336 ps, hold +10.1 ps, 7,572 hold buffers; branches within -22.4 and +31.7 ps of the 823.9 ps target before useful skew | *Top clock tree and routing*, `build/top_route`; flow e660132 |
 | top global route | no overflow (R9) | 0 overflow, 1,055,876 um; on its parasitics WNS -65.1 ps, TNS -3,871 ps, hold +7.6 ps before repair, and -7.3 ps, -11.0 ps, +15.0 ps after the flow's repair (475 buffers); rebuilt with repair margins: 0 overflow, 1,059,686 um, after repair +16.6 ps, TNS 0, hold +5.55 ps (SS) and +5.68 ps (FF) | same, `build/top_grt2` and `build/top_grt4`, flow eb05e7a; rebuilt `build/top_route`, flow fa84093 |
 | top detailed route | no violations | 28 router violations after 64 iterations (2 h 57 min on 14 threads), all M3 shorts between tile pin nets and band rail links on the pins' tracks; 945,378 um, 626,669 vias, no antenna violation; `link_clear.tcl` removes those 28 links (84 shapes), after which sign-off's router check reads 0 violations | *Top clock tree and routing*, sections *Detailed route of the rebuilt top* and *ECO by threshold swaps*; `build/top_route`, flow c3f2f27; `build/top_route_vt`, flow f92fcb9 |
-| top sign-off, whole run | SIGNOFF PASS | detailed route: SIGNOFF FAIL, 24 passed; failed `lvs` (the 28 link shorts), `levels` (no tile run on record then); open `routing`, `slack`, `electrical`. After the ECO: SIGNOFF FAIL, 26 passed; failed `levels` only (the tile's run was not on record when the run started; `--only levels` afterwards passes); open `slack`, `electrical`; `routing`, `lvs`, `drc`, `ir` pass | *Top sign-off*, sections *Sign-off of the detailed route* and *Sign-off after the ECO*; `build/signoff/ltm_top`, `build/signoff/ltm_top_vt` |
-| top timing, routed, 888 ps | sign-off slack | after the ECO by threshold swaps: setup at SS -10.3 ps (1 endpoint, T7's `cfg_rdata[2]` into `cfg_return_data[114]`), hold at FF -19.5 ps (14 endpoints, `sign_arrived[5]`), hold at TT and SS met, `shift` setup over +0.67 ns; 3 pins over the slew limit at SS (0.40 ns). Before it: -35.5 ps (33 endpoints, TNS -415 ps), hold at FF -28.9 ps (108), at TT -15.6 ps (14); 9 slew pins | same |
+| top sign-off, whole run | SIGNOFF PASS | rebuild: no verdict yet (the run of `build/top_route` stopped with the session after `ir`; `lvs` passes). Machine before, detailed route: SIGNOFF FAIL, 24 passed; failed `lvs` (the 28 link shorts), `levels` (no tile run on record then); open `routing`, `slack`, `electrical`. After the ECO: SIGNOFF FAIL, 26 passed; failed `levels` only (the tile's run was not on record when the run started; `--only levels` afterwards passes); open `slack`, `electrical`; `routing`, `lvs`, `drc`, `ir` pass | *Top sign-off*, sections *Sign-off of the detailed route* and *Sign-off after the ECO*; `build/signoff/ltm_top`, `build/signoff/ltm_top_vt` |
+| top timing, routed, 888 ps | sign-off slack | rebuild (`build/top_route`, flow 66138a9, sign-off stopped after `ir`): setup at SS -34.2 ps (31 endpoints), hold at FF -29.2 ps (107), 9 slew pins; after its threshold swaps, by that ECO's session: -14.9 ps, -19.8 ps (12), 4 slew pins; timing ECO with routing not yet signed off. Machine before, after the ECO by threshold swaps: setup at SS -10.3 ps (1 endpoint, T7's `cfg_rdata[2]` into `cfg_return_data[114]`), hold at FF -19.5 ps (14 endpoints, `sign_arrived[5]`), hold at TT and SS met, `shift` setup over +0.67 ns; 3 pins over the slew limit at SS (0.40 ns). Before it: -35.5 ps (33 endpoints, TNS -415 ps), hold at FF -28.9 ps (108), at TT -15.6 ps (14); 9 slew pins | same |
 | tile-to-parent paths, flat | positive slack | after the ECO: T7's `cfg_rdata[2]` into `cfg_return_data[114]` misses setup at SS by 15.4 ps; every other check passes in both modes at SS and FF, worst hold +1.6 ps at FF. Before it: five tiles' `cfg_` returns missed setup, worst T1 -31.5 ps, and T3's `res_data[8]` hold at FF by 2.0 ps | *Top sign-off*, `build/top_route_vt_flat`, `build/top_route_flat` |
 | static IR, top share | 1.8% per rail at the workload's power | sign-off: VDD 0.78% (5.46 mV), VSS 0.83% (5.78 mV), both at clock taps in the center block, the same before and after the ECO; own drop report: tiles at most 0.029%, SRAMs at most 0.356% (VDD) and 0.386% (VSS), no failure | *Top sign-off*, section *Sign-off of the detailed route*; `build/signoff/ltm_top`, `build/signoff/ltm_top_vt` |
 | absorption | at most 96 cycles | 27 cycles | bench, workload run; dce6129 |
@@ -58,33 +59,40 @@ flow f92fcb9), each judged by a whole `signoff run`.
 
 ## Status
 
-The machine was replaced again, and every result under `build/` went
-with it: the routed top of flow c3f2f27, its ECO layouts and their
-sign-off folders. The figures below that name those runs stay on record
-in `runs/`; the layouts do not exist any more.
+Figures of this part come from the rebuild on this machine (flow 66138a9
+to a0573fe); run record *Top clock tree and routing*, sections *Fourth
+machine* and *Fourth machine: sign-off of the route, threshold swaps and
+the timing ECO*.
 
-- Rebuild by `make signoff` from a clean checkout (flow 66138a9, run
-  record *Top clock tree and routing*, section *Fourth machine*): the
-  tile is signed off again (SIGNOFF PASS, 27 passed, setup +30.3 ps,
-  hold +10.2 ps, 15.23 mW, drop 0.389%) with views equal to the
-  committed ones, and `make xprop`, `make scan-tile` and `make
-  tile-checks` pass. The top came out as before to the count through
-  global route (57,497 placed, WNS +1.6 ps; 0 overflow, 1,059,686 um),
-  with the band rail's links now off the tiles' pin tracks (359 links,
-  none on a pin track). Its detailed route ended with 0 violations (945,439 um, 626,755 vias, 3 h 07 min on 14 threads), and the top's scan flush passes all 37 chains on its global route; the top's sign-off of it had not ended when this was written.
-- Next: sign-off of that route, the ECO on its parasitics (`vt-hold`,
-  then `eco` with the useful skew that mended `cfg_return_data[114]`,
-  section *Timing ECO with useful skew* of the same record), and
-  sign-off of the result. The timing ECO's router has stopped three
-  times with `DRT-1231` on pins that no edit touched; `eco-route
-  ECO_ROUTE_ALL=1` passed that point once, in more time than a detailed
+- The tile is signed off again (SIGNOFF PASS, 27 passed, setup +30.3 ps,
+  hold +10.2 ps, 15.23 mW, drop 0.389%), with views equal to the
+  committed ones; `make xprop`, `make scan-tile` and `make tile-checks`
+  pass. The top came out as before through global route (57,497 placed,
+  WNS +1.6 ps; 0 overflow, 1,059,686 um), and its detailed route ended
+  with 0 violations (945,439 um, 626,755 vias, 3 h 07 min on 14
+  threads). The top's scan flush passes all 37 chains on its global
   route.
-- New: `make -f flow/top/route_flow.mk clock-check` measures clock
-  insertion delay and skew against the targets of the specification,
-  section *Clock distribution* (`runs/top_clock_check.txt`), and
-  `checks` runs it; `make top-place` and `make top-route` keep each of
-  the top's stages while the content of its inputs is unchanged, so that
-  a new checkout resumes a routed top.
+- Whole sign-off of that route was stopped with the session after its
+  `ir` check, with no verdict: `lvs` passes (the link shorts are gone),
+  setup at SS -34.2 ps on 31 endpoints, hold at FF -29.2 ps on 107, 9
+  slew pins; `ir`, `power` and the function checks pass.
+- On its parasitics, the threshold swaps (`vt-hold`, 895 swaps) read
+  setup -14.9 ps on one endpoint and hold -19.8 ps on 12, and the timing
+  ECO (`eco`, two skew buffers ahead of `cfg_return_data[114]`'s clock
+  pin, 62 hold buffers, 3 slew buffers, 22 cells resized) read setup
+  +5.2 ps and hold +10.0 ps before routing. Its routing (`eco-route`, in
+  `build/top_route_vt_eco`) was running when this was written; sign-off
+  of its result is next. The top is not signed off.
+- New: the ECO runs pin access on the edited layout in a session of its
+  own and routes again only the nets of edited cells and of pins whose
+  access points moved (253 nets here; the earlier rules gave 1,993 for
+  the same 131 edited cells on the lost layout); the router still stopped once with `DRT-1231`, on a pin whose
+  access point had not moved.
+- Open, besides the top's sign-off: flat timing, the drop report and
+  `checks` on the final layout; `make signoff` from a clean checkout has
+  not run to its end; `RSZ-0064` at the tree stage.
+
+Figures of the machine before (layouts lost; run records keep them):
 
 The tile is signed off (SIGNOFF PASS, flow 2ccc708, `build/signoff/ltm_tile`;
 its whole run was repeated on the same GDS for the top's `levels` check:
