@@ -48,7 +48,7 @@ flow f92fcb9), each judged by a whole `signoff run`.
 | top detailed route | no violations | 28 router violations after 64 iterations (2 h 57 min on 14 threads), all M3 shorts between tile pin nets and band rail links on the pins' tracks; 945,378 um, 626,669 vias, no antenna violation; `link_clear.tcl` removes those 28 links (84 shapes), after which sign-off's router check reads 0 violations | *Top clock tree and routing*, sections *Detailed route of the rebuilt top* and *ECO by threshold swaps*; `build/top_route`, flow c3f2f27; `build/top_route_vt`, flow f92fcb9 |
 | top sign-off, whole run | SIGNOFF PASS | rebuild: no verdict yet (the run of `build/top_route` stopped with the session after `ir`; `lvs` passes). Machine before, detailed route: SIGNOFF FAIL, 24 passed; failed `lvs` (the 28 link shorts), `levels` (no tile run on record then); open `routing`, `slack`, `electrical`. After the ECO: SIGNOFF FAIL, 26 passed; failed `levels` only (the tile's run was not on record when the run started; `--only levels` afterwards passes); open `slack`, `electrical`; `routing`, `lvs`, `drc`, `ir` pass | *Top sign-off*, sections *Sign-off of the detailed route* and *Sign-off after the ECO*; `build/signoff/ltm_top`, `build/signoff/ltm_top_vt` |
 | top timing, routed, 888 ps | sign-off slack | rebuild (`build/top_route`, flow 66138a9, sign-off stopped after `ir`): setup at SS -34.2 ps (31 endpoints), hold at FF -29.2 ps (107), 9 slew pins; after its threshold swaps, by that ECO's session: -14.9 ps, -19.8 ps (12), 4 slew pins; after the timing ECO with routing (`build/top_route_vt_eco`, flow a0573fe, partial sign-off run): hold met, no slew pin, setup at SS -62.7 ps (7 endpoints, behind hold buffer `hold38201`). Machine before, after the ECO by threshold swaps: setup at SS -10.3 ps (1 endpoint, T7's `cfg_rdata[2]` into `cfg_return_data[114]`), hold at FF -19.5 ps (14 endpoints, `sign_arrived[5]`), hold at TT and SS met, `shift` setup over +0.67 ns; 3 pins over the slew limit at SS (0.40 ns). Before it: -35.5 ps (33 endpoints, TNS -415 ps), hold at FF -28.9 ps (108), at TT -15.6 ps (14); 9 slew pins | same |
-| tile-to-parent paths, flat | positive slack | after the ECO: T7's `cfg_rdata[2]` into `cfg_return_data[114]` misses setup at SS by 15.4 ps; every other check passes in both modes at SS and FF, worst hold +1.6 ps at FF. Before it: five tiles' `cfg_` returns missed setup, worst T1 -31.5 ps, and T3's `res_data[8]` hold at FF by 2.0 ps | *Top sign-off*, `build/top_route_vt_flat`, `build/top_route_flat` |
+| tile-to-parent paths, flat | positive slack | rebuild after the timing ECO (`build/top_route_vt_eco_flat`, flow a0573fe): every check passes in both modes at SS and FF, worst `cfg_` setup +13.1 ps at SS (T0), worst hold +5.7 ps at FF (T6's `res_data[26]`); the top's own sign-off of that layout still misses setup. Machine before, after the ECO: T7's `cfg_rdata[2]` into `cfg_return_data[114]` misses setup at SS by 15.4 ps; every other check passes in both modes at SS and FF, worst hold +1.6 ps at FF. Before it: five tiles' `cfg_` returns missed setup, worst T1 -31.5 ps, and T3's `res_data[8]` hold at FF by 2.0 ps | *Top sign-off*, `build/top_route_vt_flat`, `build/top_route_flat` |
 | static IR, top share | 1.8% per rail at the workload's power | sign-off: VDD 0.78% (5.46 mV), VSS 0.83% (5.78 mV), both at clock taps in the center block, the same before and after the ECO; own drop report: tiles at most 0.029%, SRAMs at most 0.356% (VDD) and 0.386% (VSS), no failure | *Top sign-off*, section *Sign-off of the detailed route*; `build/signoff/ltm_top`, `build/signoff/ltm_top_vt` |
 | absorption | at most 96 cycles | 27 cycles | bench, workload run; dce6129 |
 | settings loop | at most 9 cycles | 8 cycles | bench, train run; dce6129 |
@@ -85,7 +85,7 @@ the timing ECO*.
   partial sign-off run on it (`--only parasitics,slack,electrical`):
   hold met everywhere and no slew pin left, but setup at SS -62.7 ps on
   7 endpoints behind an undersized hold buffer (`hold38201`). Flat
-  timing passes in `func` at SS and FF and in `shift` at SS; the
+  timing passes in both modes at SS and FF; the
   floorplan checks pass (SLVT 6.9%); the clock check fails twice (the
   skew buffers are not traced; one SRAM clock 0.7 ps early). The top is
   not signed off; next are a sizing ECO on that buffer, the violating
@@ -95,8 +95,8 @@ the timing ECO*.
   access points moved (253 nets here; the earlier rules gave 1,993 for
   the same 131 edited cells on the lost layout); the router still stopped once with `DRT-1231`, on a pin whose
   access point had not moved.
-- Open, besides the top's sign-off: flat timing in `shift` at FF and
-  the drop report on the final layout; `make signoff` from a clean checkout has
+- Open, besides the top's sign-off: the drop report on the final
+  layout; `make signoff` from a clean checkout has
   not run to its end; `RSZ-0064` at the tree stage.
 
 Figures of the machine before (layouts lost; run records keep them):
