@@ -98,6 +98,33 @@ proc clock_names {pin} {
   return [lsort -unique $names]
 }
 
+# Every cell with signal pins needs a timing model, or the clock stops at
+# it: on the ECO layout, two RVT skew buffers ahead of a register's clock
+# pin left the register with no clock while the flow's default views (LVT
+# and SLVT) were the only ones loaded.
+set unmodeled {}
+set modeled [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {![dict exists $modeled $name]} {
+    set signal 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        set signal 1
+        break
+      }
+    }
+    dict set modeled $name [expr {!$signal || [get_lib_cells -quiet */$name] ne ""}]
+  }
+  if {![dict get $modeled $name]} {
+    lappend unmodeled [$inst getName]
+  }
+}
+if {[llength $unmodeled] > 0} {
+  fail "[llength $unmodeled] cells have no timing model, such as [lindex $unmodeled 0]"
+}
+
 # the parent's registers, the tiles' and SRAMs' clock pins
 set parent {}
 set apb {}

@@ -12,6 +12,8 @@
 # ECO_SPEF_SS, ECO_SPEF_FF: sign-off's parasitics of the routed top
 # ECO_SETUP_MARGIN, ECO_HOLD_MARGIN: ps kept above zero by the repair
 # ECO_DRC_NETS, ECO_RAIL_LINKS: 0 leaves out the report's nets or the links
+# ECO_HOLD_SETUP_MARGIN: ps of setup slack that hold repair keeps (default 0)
+# ECO_ROUTE_PINS: pins whose cells' nets are routed again as well
 # ECO_SKEW_PINS, ECO_SKEW_CELL, ECO_SKEW_COUNT: clock pins delayed by buffers
 #   (patterns of one pin each; '?' stands for a '$', which the flow's shell
 #   would expand)
@@ -111,7 +113,15 @@ if {$skew_pins ne ""} {
   eco_summary "after the skew buffers"
 }
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+# Hold buffers keep ECO_HOLD_SETUP_MARGIN of setup slack on the paths
+# through them. Their new nets are judged by estimates: on the routed top
+# after the threshold swaps, a BUFx2 hold buffer (hold38201) that repair
+# with no setup margin put at a register's output drove 17 fF of routed
+# load in 105 ps, and sign-off read setup -62.7 ps where this stage had
+# read +5.2 ps.
+set hold_setup_margin [expr {[info exists ::env(ECO_HOLD_SETUP_MARGIN)] && $::env(ECO_HOLD_SETUP_MARGIN) ne "" ?
+  $::env(ECO_HOLD_SETUP_MARGIN) : 0}]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $hold_setup_margin -verbose
 eco_summary "after repair, on the old parasitics and estimates for new nets"
 
 # only new and resized cells move in legalization
@@ -310,6 +320,25 @@ utl::info FLW 66 "$run_cells cells in runs of abutting cells with an edited one;
 } else {
   utl::info FLW 74 "ECO_NEIGHBOURS=0: cells beside the edited ones keep their wires unless their access points moved."
 }
+# ECO_ROUTE_PINS: pins (patterns of one pin each, '?' for '$') whose
+# cells' nets lose their wires as well, such as a pin on which an earlier
+# ECO router of the same layout stopped with DRT-1231 (u_bank_4.data[45]'s
+# SE pin stopped three of them, though its access point had not moved)
+set route_pins [expr {[info exists ::env(ECO_ROUTE_PINS)] ? $::env(ECO_ROUTE_PINS) : ""}]
+foreach name $route_pins {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    error "eco: ECO_ROUTE_PINS $name matches [llength $pin] pins"
+  }
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+utl::info FLW 77 "[llength $route_pins] named pins' cells; [dict size $nets] nets with theirs."
 if {$::env(ECO_DRC_NETS) == 1} {
   source [file join [file dirname [info script]] drc_nets.tcl]
   set nets [dict merge $nets [drc_nets $block $::env(ECO_DRC_REPORT)]]

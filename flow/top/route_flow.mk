@@ -124,6 +124,11 @@ ECO_SKEW_COUNT ?= 1
 # ECO_NEIGHBOURS=1: cells near an edited one, and runs of abutting cells
 # that hold one, have their nets routed again too (see eco.tcl)
 ECO_NEIGHBOURS ?= 0
+# ECO_HOLD_SETUP_MARGIN: setup slack (ps) that hold repair keeps on the
+# paths through its buffers; ECO_ROUTE_PINS: pins (INST/PIN, '?' for '$')
+# whose cells' nets are routed again as well
+ECO_HOLD_SETUP_MARGIN ?= 0
+ECO_ROUTE_PINS ?=
 # the RVT views as well, which a layout after vt-hold holds
 ECO_ORFS = $(ORFS) ASAP7_USE_VT="LVT SLVT RVT"
 eco:
@@ -139,7 +144,8 @@ eco:
 	  ECO_DRC_REPORT=$(abspath $(ROUTE_WORK))/reports/asap7/ltm_top/base/5_route_drc.rpt \
 	  ECO_RAIL_LINKS=$(ECO_RAIL_LINKS) ECO_DRC_NETS=$(ECO_DRC_NETS) \
 	  ECO_SKEW_PINS='$(ECO_SKEW_PINS)' ECO_SKEW_CELL=$(ECO_SKEW_CELL) ECO_SKEW_COUNT=$(ECO_SKEW_COUNT) \
-	  ECO_NEIGHBOURS=$(ECO_NEIGHBOURS) \
+	  ECO_NEIGHBOURS=$(ECO_NEIGHBOURS) ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN) \
+	  ECO_ROUTE_PINS='$(ECO_ROUTE_PINS)' \
 	  run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ECO_ORFS) WORK_HOME=$(abspath $(ECO_WORK)) TILE_VIEWS=$(abspath $(ECO_WORK))/tile_views do-finish do-gds
 
@@ -262,8 +268,9 @@ checks:
 CLOCK_STAGE ?= 6_final
 CLOCK_SPEF ?=
 TILE_LATENCY_LIB ?=
+# (with the RVT views, which layouts after vt-hold or an ECO hold)
 clock-check:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks/top_clocks.tcl RUN_LOG_NAME_STEM=clock_check_$(CLOCK_STAGE) \
+	$(ORFS) ASAP7_USE_VT="LVT SLVT RVT" run RUN_SCRIPT=$(CURDIR)/flow/checks/top_clocks.tcl RUN_LOG_NAME_STEM=clock_check_$(CLOCK_STAGE) \
 	  CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_SPEF='$(CLOCK_SPEF)' TILE_LATENCY_LIB='$(TILE_LATENCY_LIB)'
 
 # hand-off views: GDS, abstract, Liberty a corner a session, netlist, SPEF, SDC
