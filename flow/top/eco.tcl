@@ -84,9 +84,20 @@ if {$skew_pins ne ""} {
     }
     set clock_iterm [sta::sta_to_db_pin $pin]
     set inst [$clock_iterm getInst]
-    set data_pin [get_pins [get_full_name [get_cells -of_objects $pin]]/D]
-    report_checks -to $data_pin -path_delay max -format full_clock_expanded
-    lassign [$inst getLocation] x y
+    # the buffers stand at the pin (an SRAM's clock pin lies on its edge,
+    # far from the macro's origin)
+    lassign [$clock_iterm getAvgXY] found pin_x pin_y
+    if {!$found} {
+      error "eco: $name has no shape"
+    }
+    # a register's data pin, whose path is reported before and after; an
+    # SRAM's clock pin has none
+    set data_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/D]
+    if {$data_pin ne ""} {
+      report_checks -to $data_pin -path_delay max -format full_clock_expanded
+    }
+    set x $pin_x
+    set y $pin_y
     for {set i 0} {$i < $::env(ECO_SKEW_COUNT)} {incr i} {
       insert_buffer -buffer_cell $skew_cell -load_pins $pin \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
@@ -108,7 +119,9 @@ if {$skew_pins ne ""} {
       incr skew_index
     }
     utl::info FLW 69 "$name: $::env(ECO_SKEW_COUNT) x $::env(ECO_SKEW_CELL) ahead of it, the last [$buffer getName]."
-    report_checks -to $data_pin -path_delay max -format full_clock_expanded
+    if {$data_pin ne ""} {
+      report_checks -to $data_pin -path_delay max -format full_clock_expanded
+    }
   }
   eco_summary "after the skew buffers"
 }

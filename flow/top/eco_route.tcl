@@ -7,6 +7,9 @@
 #
 # ECO_STOP_LOGS: logs of the stopped routers; each "[ERROR DRT-1231] Pin
 # INST/PIN does not have access point" line names a pin
+# ECO_ROUTE_RESUME=1: the router's run again with no pin named, after a
+# router that was stopped from outside (the first ECO router on the fifth
+# machine was killed for memory, beside a sign-off run)
 # ECO_ROUTE_ALL=1: every signal net loses its wires and is routed anew
 # along its global route guides. The router stops with DRT-1231 when a
 # net's old wire meets a pin in a routing window that none of the pin's
@@ -26,7 +29,8 @@ foreach log $::env(ECO_STOP_LOGS) {
   close $f
 }
 set pins [lsort -unique $pins]
-if {[llength $pins] == 0 && !([info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL) == 1)} {
+set resume [expr {[info exists ::env(ECO_ROUTE_RESUME)] && $::env(ECO_ROUTE_RESUME) == 1}]
+if {[llength $pins] == 0 && !$resume && !([info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL) == 1)} {
   error "eco_route: no DRT-1231 pin in $::env(ECO_STOP_LOGS)"
 }
 

@@ -155,6 +155,9 @@ eco:
 # router's log is kept beside the new one. ECO_ROUTE_ALL=1 routes every
 # signal net anew along its guides (see eco_route.tcl).
 ECO_ROUTE_ALL ?= 0
+# ECO_ROUTE_RESUME=1: the routing again with no pin named (a router stopped
+# from outside, not by DRT-1231)
+ECO_ROUTE_RESUME ?= 0
 ECO_LOGS = $(ECO_WORK)/logs/asap7/ltm_top/base
 eco-route:
 	test -f $(ECO_WORK)/results/asap7/ltm_top/base/5_4_eco_unrouted.odb
@@ -163,7 +166,7 @@ eco-route:
 	  stopped=$(abspath $(ECO_LOGS))/5_4_eco_route_stopped.log; \
 	else stopped=$(abspath $(ECO_LOGS))/5_4_eco.log; fi; \
 	$(ECO_ORFS) WORK_HOME=$(abspath $(ECO_WORK)) TILE_VIEWS=$(abspath $(ECO_WORK))/tile_views \
-	  ECO_STOP_LOGS=$$stopped ECO_ROUTE_ALL=$(ECO_ROUTE_ALL) \
+	  ECO_STOP_LOGS=$$stopped ECO_ROUTE_ALL=$(ECO_ROUTE_ALL) ECO_ROUTE_RESUME=$(ECO_ROUTE_RESUME) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 	$(ECO_ORFS) WORK_HOME=$(abspath $(ECO_WORK)) TILE_VIEWS=$(abspath $(ECO_WORK))/tile_views do-finish do-gds
 
