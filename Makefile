@@ -218,7 +218,7 @@ signoff:
 	$(ROUTE_MK) tile-layout gds || failed=1; \
 	$(ROUTE_MK) signoff SIGNOFF_OUT=build/signoff/ltm_top || failed=1; \
 	$(ROUTE_MK) flat || failed=1; \
-	$(ROUTE_MK) ir-report || failed=1; \
+	$(ROUTE_MK) ir-report SIGNOFF_OUT=build/signoff/ltm_top || failed=1; \
 	$(ROUTE_MK) checks || failed=1; \
 	test $$failed -eq 0
 
