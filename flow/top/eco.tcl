@@ -25,6 +25,16 @@ set_propagated_clock [all_clocks]
 # stage took HB4xp67 for its hold buffers)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Placement estimates first, then sign-off's parasitics over them: a net
+# that an edit touches loses its SPEF parasitics, and without an estimate
+# to fall back on it is timed with no wire at all. On build/top_route_vt,
+# a buffer put after access_address[5]'s flop left the flop's old net
+# (13.27 fF of wire in the SPEF) with 0.00 fF of wire, and with the
+# estimate first with 16.44 fF. The second ECO on the fifth machine ran
+# without it: sign-off read its hold buffer hold38206 at 104 ps where the
+# session had read setup +15.3 ps, and its SRAM skew buffers at about
+# 130 ps for two where about 25 ps were meant.
+estimate_parasitics -placement
 foreach {corner spef} [list wc $::env(ECO_SPEF_SS) bc $::env(ECO_SPEF_FF)] {
   if {![file exists $spef]} {
     error "eco: no parasitics $spef"
