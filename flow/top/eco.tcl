@@ -84,7 +84,11 @@ if {$skew_pins ne ""} {
   }
   set skew_index 0
   set dbu [$block getDbUnitsPerMicron]
-  foreach name $skew_pins {
+  foreach entry $skew_pins {
+    # PIN=N: N buffers ahead of this pin in place of ECO_SKEW_COUNT
+    set count $::env(ECO_SKEW_COUNT)
+    set name $entry
+    regexp {^(.*)=([0-9]+)$} $entry -> name count
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
       error "eco: no pin $name"
@@ -108,7 +112,7 @@ if {$skew_pins ne ""} {
     }
     set x $pin_x
     set y $pin_y
-    for {set i 0} {$i < $::env(ECO_SKEW_COUNT)} {incr i} {
+    for {set i 0} {$i < $count} {incr i} {
       insert_buffer -buffer_cell $skew_cell -load_pins $pin \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name eco_skew_$skew_index -net_name eco_skew_net_$skew_index
@@ -128,7 +132,7 @@ if {$skew_pins ne ""} {
       }
       incr skew_index
     }
-    utl::info FLW 69 "$name: $::env(ECO_SKEW_COUNT) x $::env(ECO_SKEW_CELL) ahead of it, the last [$buffer getName]."
+    utl::info FLW 69 "$name: $count x $::env(ECO_SKEW_CELL) ahead of it, the last [$buffer getName]."
     if {$data_pin ne ""} {
       report_checks -to $data_pin -path_delay max -format full_clock_expanded
     }
@@ -409,6 +413,13 @@ if {$kept < 0.95 * ($wired - $destroyed)} {
 
 # a database to start the routing again from
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
+# ECO_NO_ROUTE=1: stop here; eco-route with ECO_ROUTE_RESUME=1 routes it
+# (the router needs about 33 GB, which a sign-off run beside it may not
+# leave)
+if {[info exists ::env(ECO_NO_ROUTE)] && $::env(ECO_NO_ROUTE) == 1} {
+  utl::info FLW 78 "ECO_NO_ROUTE=1: 5_4_eco_unrouted.odb written, no routing."
+  exit 0
+}
 
 set_thread_count $::env(NUM_CORES)
 log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \

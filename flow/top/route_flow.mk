@@ -129,6 +129,9 @@ ECO_NEIGHBOURS ?= 0
 # whose cells' nets are routed again as well
 ECO_HOLD_SETUP_MARGIN ?= 0
 ECO_ROUTE_PINS ?=
+# ECO_NO_ROUTE=1: the stage stops after writing 5_4_eco_unrouted.odb, with
+# no finish; eco-route ECO_ROUTE_RESUME=1 routes and finishes it
+ECO_NO_ROUTE ?= 0
 # the RVT views as well, which a layout after vt-hold holds
 ECO_ORFS = $(ORFS) ASAP7_USE_VT="LVT SLVT RVT"
 eco:
@@ -145,9 +148,10 @@ eco:
 	  ECO_RAIL_LINKS=$(ECO_RAIL_LINKS) ECO_DRC_NETS=$(ECO_DRC_NETS) \
 	  ECO_SKEW_PINS='$(ECO_SKEW_PINS)' ECO_SKEW_CELL=$(ECO_SKEW_CELL) ECO_SKEW_COUNT=$(ECO_SKEW_COUNT) \
 	  ECO_NEIGHBOURS=$(ECO_NEIGHBOURS) ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN) \
-	  ECO_ROUTE_PINS='$(ECO_ROUTE_PINS)' \
+	  ECO_ROUTE_PINS='$(ECO_ROUTE_PINS)' ECO_NO_ROUTE=$(ECO_NO_ROUTE) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(ECO_ORFS) WORK_HOME=$(abspath $(ECO_WORK)) TILE_VIEWS=$(abspath $(ECO_WORK))/tile_views do-finish do-gds
+	$(if $(filter 1,$(ECO_NO_ROUTE)),rm -f $(ECO_WORK)/results/asap7/ltm_top/base/5_route.odb,\
+	  $(ECO_ORFS) WORK_HOME=$(abspath $(ECO_WORK)) TILE_VIEWS=$(abspath $(ECO_WORK))/tile_views do-finish do-gds)
 
 # The ECO's routing again (eco_route.tcl), in ECO_WORK, after its router
 # stopped with DRT-1231: from the database written before the router, with
