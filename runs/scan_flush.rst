@@ -55,7 +55,15 @@ given ports only.
        parent's core chains of 1,644, 1,644, 1,644 and 1,645 and its APB
        chain of 104; about 58 minutes
 
-The row before last is the top's flush seen failing on a bad input. The
+   * - routed top ``6_final.odb`` of ``build/top_route`` (fifth machine,
+       RTL dce6129, flow 0c23f66) with the routed tile of
+       ``build/top_route/tile_views``
+     - ``SCAN PASS``: the 32 tile chains of 990 and 991 registers, the
+       parent's core chains of 1,644, 1,644, 1,644 and 1,645 and its APB
+       chain of 104; about 33 minutes (``make scan-top``, beside the ECO
+       router)
+
+The third of the top's rows is its flush seen failing on a bad input. The
 routed top's run was ``make scan-top TOP_SCAN_WORK=build/top_grt4``, with
 the placement's chain report copied into that folder (the route's seed now
 copies it).

@@ -34,6 +34,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 # without it: sign-off read its hold buffer hold38206 at 104 ps where the
 # session had read setup +15.3 ps, and its SRAM skew buffers at about
 # 130 ps for two where about 25 ps were meant.
+# ECO_SIGNAL_LAYER, ECO_CLOCK_LAYER: the layers whose values the estimates
+# take in place of the platform's wire values (32 ohm and 0.173 fF a
+# micron for signals, 51 ohm for clocks), which the long routed nets on M4
+# to M6 lie well under; the tree stage sets the clock's to M5 likewise
+if {[info exists ::env(ECO_SIGNAL_LAYER)] && $::env(ECO_SIGNAL_LAYER) ne ""} {
+  set_wire_rc -signal -layer $::env(ECO_SIGNAL_LAYER)
+}
+if {[info exists ::env(ECO_CLOCK_LAYER)] && $::env(ECO_CLOCK_LAYER) ne ""} {
+  set_wire_rc -clock -layer $::env(ECO_CLOCK_LAYER)
+}
 estimate_parasitics -placement
 foreach {corner spef} [list wc $::env(ECO_SPEF_SS) bc $::env(ECO_SPEF_FF)] {
   if {![file exists $spef]} {

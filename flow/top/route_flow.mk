@@ -132,6 +132,10 @@ ECO_ROUTE_PINS ?=
 # ECO_NO_ROUTE=1: the stage stops after writing 5_4_eco_unrouted.odb, with
 # no finish; eco-route ECO_ROUTE_RESUME=1 routes and finishes it
 ECO_NO_ROUTE ?= 0
+# ECO_SIGNAL_LAYER, ECO_CLOCK_LAYER: layers whose values the estimates of
+# edited nets take (empty: the platform's wire values)
+ECO_SIGNAL_LAYER ?=
+ECO_CLOCK_LAYER ?=
 # the RVT views as well, which a layout after vt-hold holds
 ECO_ORFS = $(ORFS) ASAP7_USE_VT="LVT SLVT RVT"
 eco:
@@ -149,6 +153,7 @@ eco:
 	  ECO_SKEW_PINS='$(ECO_SKEW_PINS)' ECO_SKEW_CELL=$(ECO_SKEW_CELL) ECO_SKEW_COUNT=$(ECO_SKEW_COUNT) \
 	  ECO_NEIGHBOURS=$(ECO_NEIGHBOURS) ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN) \
 	  ECO_ROUTE_PINS='$(ECO_ROUTE_PINS)' ECO_NO_ROUTE=$(ECO_NO_ROUTE) \
+	  ECO_SIGNAL_LAYER=$(ECO_SIGNAL_LAYER) ECO_CLOCK_LAYER=$(ECO_CLOCK_LAYER) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(if $(filter 1,$(ECO_NO_ROUTE)),rm -f $(ECO_WORK)/results/asap7/ltm_top/base/5_route.odb,\
 	  $(ECO_ORFS) WORK_HOME=$(abspath $(ECO_WORK)) TILE_VIEWS=$(abspath $(ECO_WORK))/tile_views do-finish do-gds)
