@@ -294,3 +294,25 @@ placement parasitics and ideal clocks.
      - 0 router violations; ``drc`` pass
      - 56,514 placed; 895 swaps
      - *Top clock tree and routing*, section *ECO by threshold swaps*; *Top sign-off*, section *Sign-off after the ECO*
+   * - top, fifth machine, ``make signoff`` from a clean checkout (``build/top_route``)
+     - ``ltm_top``
+     - dce6129 (flow 0c23f66)
+     - GDS, whole sign-off (``build/signoff/ltm_top``): SIGNOFF FAIL, 26 passed; failed ``routing`` (pending row with nothing under it), ``electrical`` (9 slew pins), ``record``
+     - -34.2 (31 endpoints)
+     - -409
+     - -29.2 (FF, 107 endpoints), -16.0 (TT)
+     - 0
+     - 0 router violations; ``drc`` pass
+     - 56,514 instances; 626,755 vias
+     - *Top clock tree and routing*, section *Fifth machine: make signoff end to end, and the timing ECO again*
+   * - top, fifth machine, threshold swaps and second timing ECO (``build/top_route_vt_eco``)
+     - ``ltm_top``
+     - dce6129 (flow 8fedd3b)
+     - GDS, whole sign-off (``build/signoff/ltm_top_eco``): SIGNOFF OPEN, 28 passed, open ``slack`` only
+     - -61.1 (5 endpoints)
+     - -148.5
+     - -15.5 (FF, 73 endpoints), -8.9 (TT, 35)
+     - 0
+     - 0 router violations; ``drc`` pass
+     - 56,671 instances; 946,024 um, 628,726 vias
+     - same

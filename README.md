@@ -14,10 +14,11 @@ and the die-to-die adapter.
 
 The picture is the placement of the top at RTL commit dce6129, rebuilt
 from a clean checkout (run `build/top`, flow 66138a9, run record *Top
-clock tree and routing*, section *Fourth machine*), folded into four rows
-of about 490 um each. The routed strip, drawn the same way, is
-`runs/top_routed.png` (run `build/top_route`, the detailed route of flow
-c3f2f27 on the machine before).
+clock tree and routing*, section *Fourth machine*; the fifth machine's
+placement has the same counts), folded into four rows of about 490 um
+each. The routed strip, drawn the same way, is `runs/top_routed.png` (run
+`build/top_route_vt_eco`, the second timing ECO's routed layout, flow
+8fedd3b, fifth machine).
 
 ## Targets
 
@@ -25,13 +26,14 @@ Figures name the run record in `runs/` that holds them and the commit of the
 RTL or flow they were made from. Placement figures use placement parasitics
 and ideal clocks, and the top's figures rest on the tile's abstract views and
 on the typical-only SRAM model, so they are estimates. The routed top's
-rows come from `build/top_route` (detailed route, flow c3f2f27) and
-`build/top_route_vt` (the same layout after an ECO by threshold swaps,
-flow f92fcb9), each judged by a whole `signoff run`.
+rows come from the fifth machine: `build/top_route` (detailed route
+inside `make signoff`, flow 0c23f66) and `build/top_route_vt_eco` (the
+same layout after threshold swaps and the second timing ECO, flow
+8fedd3b), each judged by a whole `signoff run`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed (`build/signoff/ltm_tile`), and again with the same figures on a new machine from a clean checkout | *Tile sign-off with the smaller clock buffers*, section *Rebuild on a new machine*; flow 55363b3, d9bad85 |
+| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed (`build/signoff/ltm_tile`), again with the same figures on each new machine from a clean checkout, last inside `make signoff` on the fifth | *Tile sign-off with the smaller clock buffers*, section *Rebuild on a new machine*; flow 55363b3, d9bad85; *Top clock tree and routing*, section *Fifth machine*, 0c23f66 |
 | tile size | about 20,000 placed instances, at most 40,000 | 29,637 cells after synthesis, 29,614 placed; 27,617 at sign-off without buffers and ties | *Tile synthesis and placement* (07b3ab3), *Tile sign-off with the smaller clock buffers* |
 | `PATTERN_CLASSES` | 2, 4 or 8, nearest 20,000 a tile | 4 (the sign terms need two preceding bits, so 2 is not supported) | 07b3ab3 |
 | tile outline | placed area / 0.58, 2:1 | die 121.446 x 60.480 um (2.008:1), 56.9% placed, 61% routed | same |
@@ -40,66 +42,73 @@ flow f92fcb9), each judged by a whole `signoff run`.
 | tile power, workload | (input to the top's drop) | 15.23 mW at TT | same |
 | parent size | about 13,000 placed | 34,146 logic cells, 57,463 placed with 5,244 port buffers, 5,163 repeaters, 0 hold buffers and 12,910 taps, over four times the requirements' figure (design review R5: the size is corrected from the first placement) | *Top placement with local copies of the broadcasts*, `build/top_r11`; dce6129 |
 | parent size, sign-off check | at most 1.5 times the planned 26,000 cells, buffers and ties aside | 34,146 of at most 39,000 (pass), 36,414 cells after synthesis | `signoff run --only size` on `build/top_r11`'s netlist; dce6129 |
-| SLVT share | at most 35% of instances | tile 10.2% placed, 9.5% routed; top 7.1% placed, 6.9% after the routed ECO (3,891 of 56,514) | floorplan checks; a7f33f6; `make -f flow/top/route_flow.mk checks ROUTE_WORK=build/top_route_vt` (all pass), f92fcb9 |
+| SLVT share | at most 35% of instances | tile 10.2% placed (2,940 of 28,746), 9.5% routed; top 7.1% placed, 6.8% routed (3,846 of 56,514), 6.9% after the second timing ECO (3,898 of 56,671) | floorplan checks; `make -f flow/top/route_flow.mk checks` on `build/top_route` (0c23f66) and `build/top_route_vt_eco` (8fedd3b), floorplan part passes on both |
 | strip | about 28:1, channels at most 10 um | 1950.534 x 69.660 um (28.0:1), channels 5.130 um | same |
 | top timing, 888 ps at SS | placed WNS no worse than -44 ps | +0.9 ps, TNS 0 (was -1,409 ps on the first placement) | same |
 | top clock tree, 888 ps at SS | sign-off slack (the tree stage's own figures are estimates) | tree stage: WNS -58.1 ps, TNS -336 ps, hold +10.1 ps, 7,572 hold buffers; branches within -22.4 and +31.7 ps of the 823.9 ps target before useful skew | *Top clock tree and routing*, `build/top_route`; flow e660132 |
 | top global route | no overflow (R9) | 0 overflow, 1,055,876 um; on its parasitics WNS -65.1 ps, TNS -3,871 ps, hold +7.6 ps before repair, and -7.3 ps, -11.0 ps, +15.0 ps after the flow's repair (475 buffers); rebuilt with repair margins: 0 overflow, 1,059,686 um, after repair +16.6 ps, TNS 0, hold +5.55 ps (SS) and +5.68 ps (FF) | same, `build/top_grt2` and `build/top_grt4`, flow eb05e7a; rebuilt `build/top_route`, flow fa84093 |
-| top detailed route | no violations | 28 router violations after 64 iterations (2 h 57 min on 14 threads), all M3 shorts between tile pin nets and band rail links on the pins' tracks; 945,378 um, 626,669 vias, no antenna violation; `link_clear.tcl` removes those 28 links (84 shapes), after which sign-off's router check reads 0 violations | *Top clock tree and routing*, sections *Detailed route of the rebuilt top* and *ECO by threshold swaps*; `build/top_route`, flow c3f2f27; `build/top_route_vt`, flow f92fcb9 |
-| top sign-off, whole run | SIGNOFF PASS | rebuild: no verdict yet (the run of `build/top_route` stopped with the session after `ir`; `lvs` passes). Machine before, detailed route: SIGNOFF FAIL, 24 passed; failed `lvs` (the 28 link shorts), `levels` (no tile run on record then); open `routing`, `slack`, `electrical`. After the ECO: SIGNOFF FAIL, 26 passed; failed `levels` only (the tile's run was not on record when the run started; `--only levels` afterwards passes); open `slack`, `electrical`; `routing`, `lvs`, `drc`, `ir` pass | *Top sign-off*, sections *Sign-off of the detailed route* and *Sign-off after the ECO*; `build/signoff/ltm_top`, `build/signoff/ltm_top_vt` |
-| top timing, routed, 888 ps | sign-off slack | rebuild (`build/top_route`, flow 66138a9, sign-off stopped after `ir`): setup at SS -34.2 ps (31 endpoints), hold at FF -29.2 ps (107), 9 slew pins; after its threshold swaps, by that ECO's session: -14.9 ps, -19.8 ps (12), 4 slew pins; after the timing ECO with routing (`build/top_route_vt_eco`, flow a0573fe, partial sign-off run): hold met, no slew pin, setup at SS -62.7 ps (7 endpoints, behind hold buffer `hold38201`). Machine before, after the ECO by threshold swaps: setup at SS -10.3 ps (1 endpoint, T7's `cfg_rdata[2]` into `cfg_return_data[114]`), hold at FF -19.5 ps (14 endpoints, `sign_arrived[5]`), hold at TT and SS met, `shift` setup over +0.67 ns; 3 pins over the slew limit at SS (0.40 ns). Before it: -35.5 ps (33 endpoints, TNS -415 ps), hold at FF -28.9 ps (108), at TT -15.6 ps (14); 9 slew pins | same |
-| tile-to-parent paths, flat | positive slack | rebuild after the timing ECO (`build/top_route_vt_eco_flat`, flow a0573fe): every check passes in both modes at SS and FF, worst `cfg_` setup +13.1 ps at SS (T0), worst hold +5.7 ps at FF (T6's `res_data[26]`); the top's own sign-off of that layout still misses setup. Machine before, after the ECO: T7's `cfg_rdata[2]` into `cfg_return_data[114]` misses setup at SS by 15.4 ps; every other check passes in both modes at SS and FF, worst hold +1.6 ps at FF. Before it: five tiles' `cfg_` returns missed setup, worst T1 -31.5 ps, and T3's `res_data[8]` hold at FF by 2.0 ps | *Top sign-off*, `build/top_route_vt_flat`, `build/top_route_flat` |
-| static IR, top share | 1.8% per rail at the workload's power | sign-off: VDD 0.78% (5.46 mV), VSS 0.83% (5.78 mV), both at clock taps in the center block, the same before and after the ECO; own drop report: tiles at most 0.029%, SRAMs at most 0.356% (VDD) and 0.386% (VSS), no failure | *Top sign-off*, section *Sign-off of the detailed route*; `build/signoff/ltm_top`, `build/signoff/ltm_top_vt` |
+| top detailed route | no violations | fifth machine (`build/top_route`, in `make signoff`): 0 violations, 626,755 vias, 61 min on 14 threads, the same layout as the rebuild on the machine before; routing of the second timing ECO (`build/top_route_vt_eco`): 0 violations, 946,024 um, 628,726 vias; sign-off's `routing` passes on it. Machine before: 0 violations after the rebuild; the first route's 28 link shorts were cleared by `link_clear.tcl` | *Top clock tree and routing*, section *Fifth machine*; 0c23f66, 8fedd3b |
+| top sign-off, whole run | SIGNOFF PASS | second timing ECO (`build/signoff/ltm_top_eco`, `--record`, 8fedd3b): SIGNOFF OPEN, 28 passed, open `slack` only (setup at SS -61.1 ps on 5 endpoints, hold at FF -15.5 ps on 73); `routing`, `lvs`, `drc`, `electrical`, `ir`, `power`, `levels`, `clocks` pass. Route before it (`build/signoff/ltm_top`, inside `make signoff`, 0c23f66): SIGNOFF FAIL, 26 passed; failed `routing` (its pending row named a violation that this route lacks), `electrical` (9 slew pins), `record` (power now counts the tiles, and setup); open `slack`; `lvs`, `drc`, `ir`, `levels`, `clocks` pass. Machine before: SIGNOFF FAIL, 26 passed after the threshold swaps | *Top clock tree and routing*, section *Fifth machine*; `runs/top_signoff_route.txt` |
+| top timing, routed, 888 ps | sign-off slack | second timing ECO (`build/top_route_vt_eco`): setup at SS -61.1 ps (5 endpoints, `access_address[5]` into `u_bank_18.sram_address[4]` behind hold buffer `hold38206`), hold at FF -15.5 ps (73, inputs of `u_bank_10` and `u_bank_17`) and at TT -8.9 ps (35), no slew pin; the ECO's session had read +15.3 ps and +10.0 ps, since it timed edited nets with no wire. Route before it (`build/top_route`): setup -34.2 ps (31 endpoints), hold at FF -29.2 ps (107), at TT -16.0 ps (15), 9 slew pins; after its threshold swaps, by that session: -14.9 ps, -19.8 ps (12), 4 slew pins | same |
+| tile-to-parent paths, flat | positive slack | second timing ECO (`build/top_route_vt_eco_flat`): every check passes in both modes at SS and FF, worst `cfg_` setup +9.8 ps at SS (T5), worst hold +5.7 ps at FF (T6's `res_data[26]`). Route before it (`build/top_route_flat`): four tiles' `cfg_` returns miss setup at SS, worst T1 -32.8 ps, and T3's `res_data[8]` hold at FF by 1.7 ps; `shift` passes | *Top clock tree and routing*, section *Fifth machine* |
+| static IR, top share | 1.8% per rail at the workload's power | sign-off of `build/top_route`, power 203.61 mW with the tiles counted: VDD 1.09% (7.65 mV), VSS 1.32% (9.22 mV); own drop report: worst tile T2 and T5 at 1.317% (VSS), worst SRAM `u_bank_19` at 0.409% (VSS), no failure. Machine before, with the tiles' power not counted (81.81 mW): VDD 0.78%, VSS 0.83% | *Top clock tree and routing*, section *Fifth machine*; `build/signoff/ltm_top`, `build/top_route_ir`; 6c65e02 |
 | absorption | at most 96 cycles | 27 cycles | bench, workload run; dce6129 |
 | settings loop | at most 9 cycles | 8 cycles | bench, train run; dce6129 |
 | bench | BENCH PASS, under 40 s | 10 runs pass, about 33 s | bench at both levels; 9f66867 |
 | mutants | 26 of 30 and 14 of 20 | top 30 of 30 and 18 of 20; tile 30 of 30 and 20 of 20 | `make -j5 ci` on a clean clone of 29554d3 (RTL dce6129) |
 | coverage | 90% of lines and branches | 98.4% of lines, 95.6% of branches | same |
-| scan flush | every chain | tile: 4 chains pass; top: all 37 chains pass on the routed top with the routed tile, and again on the rebuild's global route | *Scan flush*, `build/top_grt4`; dce6129; rebuild 66138a9 (*Top clock tree and routing*, section *Fourth machine*) |
+| scan flush | every chain | tile: 4 chains pass; top: all 37 chains pass on the routed top with the routed tile (`make scan-top` on `build/top_route`'s `6_final.odb`, fifth machine) | *Scan flush*; *Top clock tree and routing*, section *Fifth machine*; 0c23f66 |
 
 ## Status
 
-Figures of this part come from the rebuild on this machine (flow 66138a9
-to a0573fe); run record *Top clock tree and routing*, sections *Fourth
-machine* and *Fourth machine: sign-off of the route, threshold swaps and
-the timing ECO*.
+Figures of this part come from the fifth machine (flow 0c23f66 to
+8fedd3b); run record *Top clock tree and routing*, section *Fifth
+machine: make signoff end to end, and the timing ECO again*.
 
-- The tile is signed off again (SIGNOFF PASS, 27 passed, setup +30.3 ps,
-  hold +10.2 ps, 15.23 mW, drop 0.389%), with views equal to the
-  committed ones; `make xprop`, `make scan-tile` and `make tile-checks`
-  pass. The top came out as before through global route (57,497 placed,
-  WNS +1.6 ps; 0 overflow, 1,059,686 um), and its detailed route ended
-  with 0 violations (945,439 um, 626,755 vias, 3 h 07 min on 14
-  threads). The top's scan flush passes all 37 chains on its global
-  route.
-- Whole sign-off of that route was stopped with the session after its
-  `ir` check, with no verdict: `lvs` passes (the link shorts are gone),
-  setup at SS -34.2 ps on 31 endpoints, hold at FF -29.2 ps on 107, 9
-  slew pins; `ir`, `power` and the function checks pass.
-- On its parasitics, the threshold swaps (`vt-hold`, 895 swaps) read
-  setup -14.9 ps on one endpoint and hold -19.8 ps on 12, and the timing
-  ECO (`eco`, two skew buffers ahead of `cfg_return_data[114]`'s clock
-  pin, 62 hold buffers, 3 slew buffers, 22 cells resized) read setup
-  +5.2 ps and hold +10.0 ps before routing. Its routing (`eco-route`,
-  `build/top_route_vt_eco`) ended with one M3 spacing violation. A
-  partial sign-off run on it (`--only parasitics,slack,electrical`):
-  hold met everywhere and no slew pin left, but setup at SS -62.7 ps on
-  7 endpoints behind an undersized hold buffer (`hold38201`). Flat
-  timing passes in both modes at SS and FF; the
-  floorplan checks pass (SLVT 6.9%); the clock check fails twice (the
-  skew buffers are not traced; one SRAM clock 0.7 ps early). The top is
-  not signed off; next are a sizing ECO on that buffer, the violating
-  net's routing and whole sign-off.
-- New: the ECO runs pin access on the edited layout in a session of its
-  own and routes again only the nets of edited cells and of pins whose
-  access points moved (253 nets here; the earlier rules gave 1,993 for
-  the same 131 edited cells on the lost layout); the router still stopped once with `DRT-1231`, on a pin whose
-  access point had not moved.
-- Open, besides the top's sign-off: the drop report on the final
-  layout; `make signoff` from a clean checkout has
-  not run to its end; `RSZ-0064` at the tree stage.
+- `make signoff` ran to its end from a clean checkout for the first time
+  (3 h 10 min): the tile again SIGNOFF PASS (27 passed), its views equal
+  to the committed ones, `make xprop`, `make scan-tile` and `make
+  tile-checks` pass; the top placed, routed with 0 violations and judged
+  by a whole sign-off run: SIGNOFF FAIL, 26 passed, setup at SS -34.2 ps,
+  hold at FF -29.2 ps, 9 slew pins, as on the machine before. Its drop
+  report step read the route flow's default sign-off folder and failed
+  (fixed in 6c65e02; on the top's folder it passes). Every count equals the rebuild on the
+  machine before: the flow gives the same layout at the same thread
+  counts.
+- Power now counts the tiles (203.61 mW), and the drop with it reads
+  VDD 1.09% and VSS 1.32%, within the top's 1.8%. The scan flush passes
+  all 37 chains on the routed top.
+- The second timing ECO (threshold swaps, then skew buffers, resizing
+  and 98 hold buffers, routed again with 0 violations) reads at sign-off:
+  SIGNOFF OPEN with 28 checks passed and `slack` the one open check:
+  setup at SS -61.1 ps on 5 endpoints (behind a new hold buffer), hold at
+  FF -15.5 ps on 73 (inputs of two SRAMs whose clock pins took skew
+  buffers); `routing`, `lvs`, `drc`, `electrical`, `ir` and `clocks`
+  pass, and flat timing of the tile-to-parent paths passes in both modes
+  at SS and FF. Its session had read setup +15.3 ps and hold +10.0 ps: a
+  probe shows that it timed every net that an edit touched with no wire
+  at all. From 16e3a52 the stage estimates under the SPEF; a third ECO
+  with the platform's wire values then read setup -99 ps, and a fourth
+  with M4 and M5 values +8.5 ps and hold -9.8 ps (one hold buffer
+  inserted), on its own estimates; neither is routed.
+- The clock check now loads the RVT views and fails on any cell without
+  a timing model; that was why it had read a register behind RVT skew
+  buffers as unclocked. It fails on the ECO layout: the SRAM clock pins
+  of `u_bank_10` and `u_bank_17`, given two skew buffers each, arrive
+  after the parent's mean.
+- The top is not signed off. Next: an ECO whose estimates and hold repair
+  are judged against sign-off before routing, then whole sign-off.
+- Open besides: the wire guard of the ECO has not been seen to fail on a
+  bad input; `DRT-1231` on an unmoved pin (cause unknown; its flop's nets
+  are routed again from the start); `RSZ-0064` at the tree stage.
 
-Figures of the machine before (layouts lost; run records keep them):
+Figures of the fourth machine (layouts lost; run record *Top clock tree
+and routing*, sections *Fourth machine*): the same tile, placement,
+global and detailed route as on the fifth; the first timing ECO there
+read setup -62.7 ps behind hold buffer `hold38201` and met hold, and
+its router ended with one M3 spacing violation.
+
+Figures of the third machine and before (layouts lost; run records keep them):
 
 The tile is signed off (SIGNOFF PASS, flow 2ccc708, `build/signoff/ltm_tile`;
 its whole run was repeated on the same GDS for the top's `levels` check:
