@@ -62,6 +62,10 @@ given ports only.
        parent's core chains of 1,644, 1,644, 1,644 and 1,645 and its APB
        chain of 104; about 33 minutes (``make scan-top``, beside the ECO
        router)
+   * - routed top ``6_final.odb`` of ``build/top_route_vt_eco`` (the second
+       timing ECO, flow 8fedd3b) with the same tile
+     - ``SCAN PASS``: the same 37 chains and counts (``make scan-top
+       TOP_SCAN_WORK=build/top_route_vt_eco``)
 
 The third of the top's rows is its flush seen failing on a bad input. The
 routed top's run was ``make scan-top TOP_SCAN_WORK=build/top_grt4``, with

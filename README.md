@@ -57,7 +57,7 @@ same layout after threshold swaps and the second timing ECO, flow
 | bench | BENCH PASS, under 40 s | 10 runs pass, about 33 s | bench at both levels; 9f66867 |
 | mutants | 26 of 30 and 14 of 20 | top 30 of 30 and 18 of 20; tile 30 of 30 and 20 of 20 | `make -j5 ci` on a clean clone of 29554d3 (RTL dce6129) |
 | coverage | 90% of lines and branches | 98.4% of lines, 95.6% of branches | same |
-| scan flush | every chain | tile: 4 chains pass; top: all 37 chains pass on the routed top with the routed tile (`make scan-top` on `build/top_route`'s `6_final.odb`, fifth machine) | *Scan flush*; *Top clock tree and routing*, section *Fifth machine*; 0c23f66 |
+| scan flush | every chain | tile: 4 chains pass; top: all 37 chains pass on the routed top with the routed tile (`make scan-top` on `build/top_route`'s `6_final.odb`, fifth machine), and on the second timing ECO's layout | *Scan flush*; *Top clock tree and routing*, section *Fifth machine*; 0c23f66, 8fedd3b |
 
 ## Status
 
@@ -77,7 +77,7 @@ machine: make signoff end to end, and the timing ECO again*.
   counts.
 - Power now counts the tiles (203.61 mW), and the drop with it reads
   VDD 1.09% and VSS 1.32%, within the top's 1.8%. The scan flush passes
-  all 37 chains on the routed top.
+  all 37 chains on the routed top and on the ECO layout.
 - The second timing ECO (threshold swaps, then skew buffers, resizing
   and 98 hold buffers, routed again with 0 violations) reads at sign-off:
   SIGNOFF OPEN with 28 checks passed and `slack` the one open check:
