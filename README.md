@@ -90,7 +90,10 @@ machine: make signoff end to end, and the timing ECO again*.
   at all. From 16e3a52 the stage estimates under the SPEF; a third ECO
   with the platform's wire values then read setup -99 ps, and a fourth
   with M4 and M5 values +8.5 ps and hold -9.8 ps (one hold buffer
-  inserted), on its own estimates; neither is routed.
+  inserted), on its own estimates. The fourth was routed
+  (`build/top_route_vt_eco4`, 0 violations) and a partial sign-off run
+  reads setup at SS -40.2 ps on 2 endpoints and hold at FF -9.7 ps on 13,
+  with no slew pin; its whole sign-off has not run.
 - The clock check now loads the RVT views and fails on any cell without
   a timing model; that was why it had read a register behind RVT skew
   buffers as unclocked. It fails on the ECO layout: the SRAM clock pins
