@@ -17,6 +17,10 @@
 # ECO_SKEW_PINS, ECO_SKEW_CELL, ECO_SKEW_COUNT: clock pins delayed by buffers
 #   (patterns of one pin each; '?' stands for a '$', which the flow's shell
 #   would expand)
+# ECO_REPAIR=0: no repair_design or repair_timing, only the named edits
+# ECO_RESIZE: INST=MASTER, cells that take another master by name
+# ECO_BUFFERS: PIN=CELL@F, a buffer of CELL ahead of the load pin PIN, at
+#   the fraction F of the way from the net's driver to the pin
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -44,13 +48,16 @@ if {[info exists ::env(ECO_SIGNAL_LAYER)] && $::env(ECO_SIGNAL_LAYER) ne ""} {
 if {[info exists ::env(ECO_CLOCK_LAYER)] && $::env(ECO_CLOCK_LAYER) ne ""} {
   set_wire_rc -clock -layer $::env(ECO_CLOCK_LAYER)
 }
-estimate_parasitics -placement
-foreach {corner spef} [list wc $::env(ECO_SPEF_SS) bc $::env(ECO_SPEF_FF)] {
-  if {![file exists $spef]} {
-    error "eco: no parasitics $spef"
+proc eco_parasitics {} {
+  estimate_parasitics -placement
+  foreach {corner spef} [list wc $::env(ECO_SPEF_SS) bc $::env(ECO_SPEF_FF)] {
+    if {![file exists $spef]} {
+      error "eco: no parasitics $spef"
+    }
+    log_cmd read_spef -corner $corner $spef
   }
-  log_cmd read_spef -corner $corner $spef
 }
+eco_parasitics
 
 proc eco_summary {label} {
   utl::info FLW 60 [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps." $label \
@@ -75,8 +82,13 @@ global_route -start_incremental
 # slew and load first: the first routed strip had 72 pins over the 320 ps
 # slew limit at SS, the worst 932 ps, on long nets that global route had
 # estimated shorter
-log_cmd repair_design -verbose
-eco_summary "after slew and load repair"
+set eco_repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
+if {$eco_repair} {
+  log_cmd repair_design -verbose
+  eco_summary "after slew and load repair"
+} else {
+  utl::info FLW 79 "ECO_REPAIR=0: no repair_design or repair_timing; named edits only."
+}
 
 # Useful skew at named clock pins (ECO_SKEW_PINS): ECO_SKEW_COUNT buffers
 # of ECO_SKEW_CELL in series ahead of each pin, beside its register, before
@@ -149,6 +161,98 @@ if {$skew_pins ne ""} {
   }
   eco_summary "after the skew buffers"
 }
+
+# Named edits, for paths whose repair the estimates misjudge. On the fourth
+# ECO's layout sign-off read setup -40.2 ps into clock_gate_1_12's enable:
+# the session had resized rebuffer37790 from BUFx12f to BUFx10 (about
+# 30 ps slower on its routed net) on the estimate of its nets, and the
+# last net, 110 um to the gate, runs 95 um on M2 (2,817 ohm in one
+# segment), which brings a slew of 161 ps to the enable.
+proc eco_pin {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    error "eco: $name matches [llength $pin] pins"
+  }
+  return $pin
+}
+set buffers [expr {[info exists ::env(ECO_BUFFERS)] ? $::env(ECO_BUFFERS) : ""}]
+set resizes [expr {[info exists ::env(ECO_RESIZE)] ? $::env(ECO_RESIZE) : ""}]
+# With no repair_design before them (ECO_REPAIR=0), the first
+# insert_buffer stopped with EST-0104 (nets left invalid by the steps
+# above): the estimates and the parasitics are read again first.
+if {!$eco_repair && [llength $resizes] + [llength $buffers] > 0} {
+  eco_parasitics
+}
+set buffer_index 0
+set dbu [$block getDbUnitsPerMicron]
+foreach entry $buffers {
+  if {![regexp {^(.+)=([^=@]+)@([0-9.]+)$} $entry -> name cell_name fraction] || $fraction > 1.0} {
+    error "eco: ECO_BUFFERS entry $entry is not PIN=CELL@F with F from 0 to 1"
+  }
+  set pin [eco_pin $name]
+  if {[get_lib_cells -quiet */$cell_name] eq ""} {
+    error "eco: no cell $cell_name"
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver "NULL"
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    }
+  }
+  if {$driver eq "NULL"} {
+    error "eco: the net of $name has no driving cell"
+  }
+  lassign [$driver getAvgXY] found dx dy
+  lassign [$iterm getAvgXY] found_pin px py
+  if {!$found || !$found_pin} {
+    error "eco: $name or its driver has no shape"
+  }
+  set x [expr {($dx + $fraction * ($px - $dx)) / double($dbu)}]
+  set y [expr {($dy + $fraction * ($py - $dy)) / double($dbu)}]
+  insert_buffer -buffer_cell $cell_name -load_pins $pin -location [list $x $y] \
+    -buffer_name eco_buf_$buffer_index -net_name eco_buf_net_$buffer_index
+  set new_driver "NULL"
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set new_driver [$other getInst]
+    }
+  }
+  if {$new_driver eq "NULL" || [[$new_driver getMaster] getName] ne $cell_name} {
+    error "eco: $name is not driven by a $cell_name after insert_buffer"
+  }
+  utl::info FLW 92 [format "%s: %s %s ahead of it at (%.2f, %.2f) um." $name $cell_name [$new_driver getName] $x $y]
+  incr buffer_index
+}
+foreach entry $resizes {
+  if {![regexp {^(.+)=([^=]+)$} $entry -> name master_name]} {
+    error "eco: ECO_RESIZE entry $entry is not INST=MASTER"
+  }
+  set name [string map {? $} $name]
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL" || [get_lib_cells -quiet */$master_name] eq ""} {
+    error "eco: cannot resize $name to $master_name"
+  }
+  set old [[$inst getMaster] getName]
+  if {![$inst swapMaster $master]} {
+    error "eco: swapMaster refused $name to $master_name"
+  }
+  utl::info FLW 91 "$name: $old resized to $master_name."
+}
+# A swap outside the resizer leaves the estimator with invalid nets, and
+# the next insert_buffer or repair stops with EST-0104; so the resizes come
+# after the buffers, and the estimates and sign-off's parasitics are read
+# again after them (the resized cells' nets keep their routed values; a
+# net that a buffer split is estimated)
+if {[llength $resizes] > 0} {
+  eco_parasitics
+}
+if {[llength $resizes] + [llength $buffers] > 0} {
+  eco_summary "after the named edits"
+}
+
+if {$eco_repair} {
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 # Hold buffers keep ECO_HOLD_SETUP_MARGIN of setup slack on the paths
 # through them. Their new nets are judged by estimates: on the routed top
@@ -160,6 +264,7 @@ set hold_setup_margin [expr {[info exists ::env(ECO_HOLD_SETUP_MARGIN)] && $::en
   $::env(ECO_HOLD_SETUP_MARGIN) : 0}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $hold_setup_margin -verbose
 eco_summary "after repair, on the old parasitics and estimates for new nets"
+}
 
 # only new and resized cells move in legalization
 set changed {}

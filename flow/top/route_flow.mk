@@ -136,6 +136,11 @@ ECO_NO_ROUTE ?= 0
 # edited nets take (empty: the platform's wire values)
 ECO_SIGNAL_LAYER ?=
 ECO_CLOCK_LAYER ?=
+# ECO_REPAIR=0: named edits only; ECO_RESIZE: INST=MASTER; ECO_BUFFERS:
+# PIN=CELL@F (see eco.tcl)
+ECO_REPAIR ?= 1
+ECO_RESIZE ?=
+ECO_BUFFERS ?=
 # the RVT views as well, which a layout after vt-hold holds
 ECO_ORFS = $(ORFS) ASAP7_USE_VT="LVT SLVT RVT"
 eco:
@@ -154,6 +159,7 @@ eco:
 	  ECO_NEIGHBOURS=$(ECO_NEIGHBOURS) ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN) \
 	  ECO_ROUTE_PINS='$(ECO_ROUTE_PINS)' ECO_NO_ROUTE=$(ECO_NO_ROUTE) \
 	  ECO_SIGNAL_LAYER=$(ECO_SIGNAL_LAYER) ECO_CLOCK_LAYER=$(ECO_CLOCK_LAYER) \
+	  ECO_REPAIR=$(ECO_REPAIR) ECO_RESIZE='$(ECO_RESIZE)' ECO_BUFFERS='$(ECO_BUFFERS)' \
 	  run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(if $(filter 1,$(ECO_NO_ROUTE)),rm -f $(ECO_WORK)/results/asap7/ltm_top/base/5_route.odb,\
 	  $(ECO_ORFS) WORK_HOME=$(abspath $(ECO_WORK)) TILE_VIEWS=$(abspath $(ECO_WORK))/tile_views do-finish do-gds)
@@ -192,6 +198,10 @@ VT_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 VT_HOLD_MARGIN ?= 10
 VT_SETUP_MARGIN ?= 10
 VT_ROUNDS ?= 8
+# VT_SWAPS: INST=MASTER swaps named by hand ('?' for '$'), ahead of the
+# passes; VT_PASSES: the passes in order (see vt_hold.tcl)
+VT_SWAPS ?=
+VT_PASSES ?= slew setup hold
 VT_ORFS = $(ORFS) WORK_HOME=$(abspath $(VT_WORK)) TILE_VIEWS=$(abspath $(VT_WORK))/tile_views \
   ASAP7_USE_VT="LVT SLVT RVT"
 vt-hold:
@@ -204,6 +214,7 @@ vt-hold:
 	  run RUN_SCRIPT=$(CURDIR)/flow/top/link_clear.tcl RUN_LOG_NAME_STEM=5_4_link_clear
 	$(VT_ORFS) VT_SPEF_SS=$(abspath $(VT_SPEF_DIR))/SS.spef VT_SPEF_FF=$(abspath $(VT_SPEF_DIR))/FF.spef \
 	  VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_ROUNDS=$(VT_ROUNDS) \
+	  VT_SWAPS='$(VT_SWAPS)' VT_PASSES='$(VT_PASSES)' \
 	  VT_REPORT=$(abspath $(VT_WORK))/reports/asap7/ltm_top/base/vt_hold.txt \
 	  run RUN_SCRIPT=$(CURDIR)/flow/top/vt_hold.tcl RUN_LOG_NAME_STEM=5_4_vt_hold
 	$(VT_ORFS) do-finish do-gds

@@ -404,6 +404,42 @@ proc vt_slew_pass {} {
   flush $report
 }
 
+# VT_SWAPS: INST=MASTER, swaps named by hand ahead of the passes, each to
+# another flavor of the same cell (a cell that the passes do not take: an
+# endpoint's own cell, such as a clock gate whose enable misses setup, or
+# one whose other check's slack is under the passes' reserve). On the
+# fifth ECO's layout after its passes, clock_gate_1_12's enable missed
+# setup by 3.28 ps with every cell of its path at SLVT, and
+# u_csr.read_data[1] missed hold at FF by 1.97 ps.
+set named_swaps [expr {[info exists ::env(VT_SWAPS)] ? $::env(VT_SWAPS) : ""}]
+foreach entry $named_swaps {
+  if {![regexp {^(.+)=([^=]+)$} $entry -> name master_name]} {
+    utl::error FLW 101 "vt_hold: VT_SWAPS entry $entry is not INST=MASTER."
+  }
+  set name [string map {? $} $name]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 102 "vt_hold: no cell $name."
+  }
+  set old [[$inst getMaster] getName]
+  regsub {_ASAP7_75t_(SL|L|R)$} $old "" old_base
+  regsub {_ASAP7_75t_(SL|L|R)$} $master_name "" new_base
+  if {$old_base ne $new_base || [get_lib_cells -quiet */$master_name] eq ""} {
+    utl::error FLW 103 "vt_hold: $master_name is not another flavor of $name's $old."
+  }
+  vt_swap $name $master_name
+  if {![dict exists $swapped $name]} {
+    dict set swapped $name $old
+  }
+  incr swaps
+  puts $report [format "named: %-60s %-26s -> %s" $name $old $master_name]
+}
+if {[llength $named_swaps] > 0} {
+  vt_parasitics
+  utl::info FLW 104 "vt_hold named swaps: [llength $named_swaps]; [vt_figures]"
+  puts $report "named swaps: [llength $named_swaps]; [vt_figures]"
+}
+
 # VT_PASSES: the passes in order (default "slew setup hold"): slew and
 # setup first, since their faster cells take hold slack that the hold
 # pass then mends
