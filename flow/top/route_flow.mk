@@ -21,7 +21,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) TILE_VIEWS=$(VIEWS) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*"
 
-.PHONY: seed tile-layout cts grt timing-read route route-probe finish gds drc-fix eco eco-route vt-hold rail-links band-rail-trial signoff flat ir-report checks clock-check handoff
+.PHONY: seed tile-layout cts grt timing-read route route-probe finish gds drc-fix eco eco-route vt-hold vt-trial rail-links band-rail-trial signoff flat ir-report checks clock-check handoff
 
 # placement with its scan chain report, and the tile views
 seed:
@@ -218,6 +218,16 @@ vt-hold:
 	  VT_REPORT=$(abspath $(VT_WORK))/reports/asap7/ltm_top/base/vt_hold.txt \
 	  run RUN_SCRIPT=$(CURDIR)/flow/top/vt_hold.tcl RUN_LOG_NAME_STEM=5_4_vt_hold
 	$(VT_ORFS) do-finish do-gds
+
+# Trials of named swaps (vt_trial.tcl) on ROUTE_WORK's 5_route.odb and
+# sign-off's parasitics of it, one a line of VT_TRIALS; nothing is written
+VT_TRIALS ?=
+VT_TRIAL_ENDS ?=
+vt-trial:
+	test -f $(VT_SPEF_DIR)/SS.spef && test -f $(VT_SPEF_DIR)/FF.spef && test -f $(VT_TRIALS)
+	$(ORFS) ASAP7_USE_VT="LVT SLVT RVT" VT_SPEF_SS=$(abspath $(VT_SPEF_DIR))/SS.spef \
+	  VT_SPEF_FF=$(abspath $(VT_SPEF_DIR))/FF.spef VT_TRIALS=$(abspath $(VT_TRIALS)) VT_TRIAL_ENDS='$(VT_TRIAL_ENDS)' \
+	  run RUN_SCRIPT=$(CURDIR)/flow/top/vt_trial.tcl RUN_LOG_NAME_STEM=5_4_vt_trial
 
 # The band rail's links (rail_links.tcl) on a finished top that lacks them,
 # in a folder of its own, then the GDS there; LINKS_TILE_VIEWS as

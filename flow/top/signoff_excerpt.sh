@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Writes the excerpt of the routed top's whole sign-off runs that runs/
-# keeps: the verdict lines of each run's log, the first violated setup path
-# at SS and hold path at FF of the last run (clock trunk and delay-line
+# keeps: the verdict lines of each run's log, the setup path of least slack
+# at SS and hold path of least slack at FF of the last run (clock trunk and delay-line
 # lines left out), its drop per rail, and the global route's congestion
 # report.
 # usage: flow/top/signoff_excerpt.sh ROUTE_WORK LAST_SIGNOFF_OUT LOG... > FILE
@@ -17,19 +17,22 @@ for log in "$@"; do
   echo "## verdict lines of $log"
   grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF)" "$log"
 done
-first_path() {
+# the path of least slack in a report (met or violated), from its
+# Startpoint line to its slack line
+worst_path() {
   local n
-  n=$(grep -n "VIOLATED" "$1" | head -1 | cut -d: -f1)
-  test -n "$n" || { echo "no violated path in $1" >&2; exit 1; }
+  n=$(awk '/slack \((MET|VIOLATED)\)/ { if (best == "" || $1 + 0 < best) { best = $1 + 0; line = NR } }
+           END { if (line) print line }' "$1")
+  test -n "$n" || { echo "no slack line in $1" >&2; exit 1; }
   awk -v n="$n" 'NR <= n' "$1" | tac | awk '/Startpoint/ { print; exit } { print }' | tac |
     grep -v "clk_core_trunk\|clk_core_line"
 }
 echo
-echo "## first violated setup path, func SS ($out)"
-first_path "$out/timing/func/SS/setup.rpt"
+echo "## worst setup path, func SS ($out)"
+worst_path "$out/timing/func/SS/setup.rpt"
 echo
-echo "## first violated hold path, func FF ($out)"
-first_path "$out/timing/func/FF/hold.rpt"
+echo "## worst hold path, func FF ($out)"
+worst_path "$out/timing/func/FF/hold.rpt"
 echo
 echo "## drop ($out)"
 for rail in VDD VSS; do

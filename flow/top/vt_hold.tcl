@@ -418,6 +418,11 @@ foreach entry $named_swaps {
   }
   set name [string map {? $} $name]
   set inst [$block findInst $name]
+  # the database keeps a bus bit's brackets escaped in a register's name
+  if {$inst eq "NULL"} {
+    set name [string map {[ \\[ ] \\]} $name]
+    set inst [$block findInst $name]
+  }
   if {$inst eq "NULL"} {
     utl::error FLW 102 "vt_hold: no cell $name."
   }
