@@ -8,7 +8,7 @@ export FLOW_HOME
 
 .PHONY: all bench xprop scan-tile mutants mutants-top mutants-tile coverage ci ci-flow \
   tile-gp tile-place tile tile-views tile-checks scan-top \
-  top-synth top-place top top-route top-checks early early-tile early-top signoff clean
+  top-synth top-place top top-route top-eco top-checks early early-tile early-top signoff clean
 
 all: tile tile-views top
 
@@ -148,13 +148,18 @@ TOP_PLACE_INPUTS := flow/top/global_place_pre.tcl flow/top/global_place_post.tcl
 TOP_CTS_INPUTS := $(addprefix flow/top/,route.mk route_flow.mk cts_pre.tcl cts_trunk.tcl cts_post.tcl cts_balance.tcl)
 TOP_GRT_INPUTS := $(addprefix flow/top/,route_pre_global.tcl m4_tracks.tcl route_post_global.tcl grt_balance.tcl)
 TOP_ROUTE_INPUTS := flow/top/edge_pins.tcl flow/top/route_final_rc.tcl
+TOP_ECO_INPUTS := $(addprefix flow/top/,eco_chain.mk eco.tcl eco_access.tcl eco_route.tcl drc_nets.tcl \
+  band_rail.tcl vt_hold.tcl link_clear.tcl)
+TOP_ECO_WORKS := build/top_route_vt build/top_route_vt_eco4 build/top_route_eco5 build/top_route_eco5_vt \
+  build/top_route_eco5_vt2 build/top_route_eco5_vt3
 TOP_STAGES := \
   top_synth "$(TOP_SYNTH_INPUTS)" "$(TOP_RESULTS)/1_*" \
   top_floorplan "$(TOP_FLOORPLAN_INPUTS)" "$(TOP_RESULTS)/2_*" \
   top_place "$(TOP_PLACE_INPUTS)" "$(TOP_RESULTS)/3_* $(TOP_ROUTE_RESULTS)/1_* $(TOP_ROUTE_RESULTS)/2_* $(TOP_ROUTE_RESULTS)/3_*" \
   top_cts "$(TOP_CTS_INPUTS)" "$(TOP_ROUTE_RESULTS)/4_*" \
   top_grt "$(TOP_GRT_INPUTS)" "$(TOP_ROUTE_RESULTS)/5_1_*" \
-  top_route "$(TOP_ROUTE_INPUTS)" "$(TOP_ROUTE_RESULTS)/5_2_* $(TOP_ROUTE_RESULTS)/5_3_* $(TOP_ROUTE_RESULTS)/5_route* $(TOP_ROUTE_RESULTS)/6_*"
+  top_route "$(TOP_ROUTE_INPUTS)" "$(TOP_ROUTE_RESULTS)/5_2_* $(TOP_ROUTE_RESULTS)/5_3_* $(TOP_ROUTE_RESULTS)/5_route* $(TOP_ROUTE_RESULTS)/6_*" \
+  top_eco "$(TOP_ECO_INPUTS)" "$(TOP_ECO_WORKS) build/signoff/parasitics_*"
 TOP_FRESHEN = tclsh flow/common/freshen.tcl $(1) build/top/stamps $(TOP_STAGES)
 
 # The tile's views again from the routed tile, one corner a session, the
@@ -198,6 +203,14 @@ top-route:
 	test -f $(TOP_ROUTE_RESULTS)/6_final.odb || $(ROUTE_MK) finish NUM_CORES=$(ROUTE_CORES)
 	$(call TOP_FRESHEN,record)
 
+# the timing ECOs from the routed top to the layout of record
+# (flow/top/eco_chain.mk), which sign-off and the scripts below judge
+TOP_FINAL := build/top_route_eco5_vt3
+top-eco:
+	$(call TOP_FRESHEN,check)
+	$(MAKE) -j1 --no-print-directory -f flow/top/eco_chain.mk chain
+	$(call TOP_FRESHEN,record)
+
 # every level from a clean checkout to GDS, then sign-off and the project's
 # own scripts; a failing step does not stop the ones after it, and the
 # target fails at the end if any did. The tile, its views, its sign-off and
@@ -216,10 +229,12 @@ signoff:
 	{ $(MAKE) top-place && $(MAKE) top-route; } || failed=1; \
 	wait $$tile_flow || { failed=1; tail -20 build/signoff_tile_flow.log; }; \
 	$(ROUTE_MK) tile-layout gds || failed=1; \
-	$(ROUTE_MK) signoff SIGNOFF_OUT=build/signoff/ltm_top || failed=1; \
-	$(ROUTE_MK) flat || failed=1; \
-	$(ROUTE_MK) ir-report SIGNOFF_OUT=build/signoff/ltm_top || failed=1; \
-	$(ROUTE_MK) checks || failed=1; \
+	$(MAKE) top-eco || failed=1; \
+	$(ROUTE_MK) signoff ROUTE_WORK=$(TOP_FINAL) SIGNOFF_OUT=build/signoff/ltm_top NUM_CORES=12 || failed=1; \
+	$(ROUTE_MK) flat ROUTE_WORK=$(TOP_FINAL) || failed=1; \
+	$(ROUTE_MK) ir-report ROUTE_WORK=$(TOP_FINAL) SIGNOFF_OUT=build/signoff/ltm_top || failed=1; \
+	$(ROUTE_MK) checks ROUTE_WORK=$(TOP_FINAL) || failed=1; \
+	$(MAKE) scan-top TOP_SCAN_WORK=$(TOP_FINAL) || failed=1; \
 	test $$failed -eq 0
 
 # early constraint and tap checks: the placed tile, and the top's netlist
