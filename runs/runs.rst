@@ -316,3 +316,36 @@ placement parasitics and ideal clocks.
      - 0 router violations; ``drc`` pass
      - 56,671 instances; 946,024 um, 628,726 vias
      - same
+   * - top, fifth machine, fifth timing ECO by named edits (``build/top_route_eco5``, from ``build/top_route_vt_eco4``)
+     - ``ltm_top``
+     - dce6129 (flow ec51d36)
+     - GDS, partial sign-off (``--only parasitics,slack,electrical``)
+     - -4.0 (2 endpoints)
+     - -7.3
+     - -9.7 (FF, 13 endpoints)
+     - 0
+     - 0 router violations
+     - 56,657 instances; 945,837 um, 628,607 vias
+     - *Top clock tree and routing*, section *Fifth machine, next session: named edits and swaps to sign-off*
+   * - top, fifth machine, threshold swaps and named swaps (``build/top_route_eco5_vt2``)
+     - ``ltm_top``
+     - dce6129 (flow ec51d36)
+     - GDS, whole sign-off (``build/signoff/ltm_top_eco5``): SIGNOFF PASS, 29 passed
+     - +2.3
+     - 0
+     - +1.4 (FF)
+     - 0
+     - 0 router violations; ``drc`` pass
+     - 56,657 instances; 138 swaps
+     - same
+   * - top, fifth machine, layout of record (``build/top_route_eco5_vt3``)
+     - ``ltm_top``
+     - dce6129 (flow c210cfb)
+     - GDS, whole sign-off (``build/signoff/ltm_top_eco5vt3``, ``--record``): SIGNOFF PASS, 29 passed; flat timing passes
+     - +2.3
+     - 0
+     - +1.4 (FF), +11.3 (TT)
+     - 0
+     - 0 router violations; ``drc`` pass
+     - 56,657 instances; 945,837 um, 628,607 vias
+     - same

@@ -66,6 +66,12 @@ given ports only.
        timing ECO, flow 8fedd3b) with the same tile
      - ``SCAN PASS``: the same 37 chains and counts (``make scan-top
        TOP_SCAN_WORK=build/top_route_vt_eco``)
+   * - routed top ``6_final.odb`` of ``build/top_route_eco5_vt2`` (the
+       fifth timing ECO and its swaps, flow ec51d36) with the same tile
+     - ``SCAN PASS``: the same 37 chains and counts, 30 minutes
+   * - routed top ``6_final.odb`` of ``build/top_route_eco5_vt3`` (the
+       layout of record, flow c210cfb) with the same tile
+     - ``SCAN PASS``: the same 37 chains and counts, 32 minutes
 
 The third of the top's rows is its flush seen failing on a bad input. The
 routed top's run was ``make scan-top TOP_SCAN_WORK=build/top_grt4``, with

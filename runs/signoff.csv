@@ -19,16 +19,16 @@ ltm_top,bench_absorb_cycles,27
 ltm_top,bench_settings_loop_cycles,8
 ltm_top,bench_workload_end_ns,67545
 ltm_top,bench_workload_start_ns,1126
-ltm_top,cell_area_um2,7449.51
+ltm_top,cell_area_um2,7448.76
 ltm_top,core_area_um2,134821
 ltm_top,die_area_um2,135874
 ltm_top,excepted_endpoints,458
 ltm_top,exceptions,28
-ltm_top,hold_slack_ns,-0.015468
+ltm_top,hold_slack_ns,0.001367
 ltm_top,max_delays_ns,5.888
 ltm_top,period_ns,0.888
-ltm_top,power_mw,203.619
-ltm_top,setup_slack_ns,-0.061093
+ltm_top,power_mw,203.617
+ltm_top,setup_slack_ns,0.002271
 ltm_top,synth_cells,36414
 ltm_top,timed_endpoints,40900
-ltm_top,wire_length_um,946024
+ltm_top,wire_length_um,945837

@@ -568,15 +568,30 @@ ltm_tile: 27 passed``, ``record`` 18 of 18 (the same figures as in
 on the earlier layouts) was started on this layout and had not ended when
 this record was written.
 
+Sign-off of the layout of record
+--------------------------------
+
+The later layouts of the third to fifth machines are judged in run record
+*Top clock tree and routing*. On the fifth machine, the layout of record
+``build/top_route_eco5_vt3`` (the route of ``make signoff`` after the
+timing ECOs of ``flow/top/eco_chain.mk``, flow c210cfb) was judged by a
+whole run with ``--record`` (``build/signoff/ltm_top_eco5vt3``):
+
+::
+
+   SIGNOFF PASS ltm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup at SS +2.3 ps, hold at FF +1.4 ps, in both modes; power 203.62 mW;
+drop VDD 1.09%, VSS 1.32%; 0 router violations and ``drc`` 0. The
+layout before its last swap (``build/top_route_eco5_vt2``) read the same
+verdict (``build/signoff/ltm_top_eco5``). The verdict lines of both runs,
+the worst setup and hold paths and the drop are in
+``runs/top_signoff_route.txt``, the recorded figures in
+``runs/signoff.csv``.
+
 Open
 ----
 
-- Hold at FF on 14 endpoints and setup at SS on one (``ltm_top:slack``),
-  3 slew pins (``ltm_top:electrical``) and T7's flat ``cfg_`` return
-  (``top_flat_timing``) on ``build/top_route_vt``: the threshold swaps have
-  no step left on those paths; the timing ECO with new cells and routing
-  (``eco``, with ``ECO_SPEF_DIR=build/signoff/ltm_top_vt/parasitics``) and
-  sign-off after it.
-- ``levels`` of the top needs the tile's own run on record with the same
-  GDS, which is kept in ``build/signoff/ltm_tile``; that folder was found
-  empty at the start of this work.
+- The misses in the sections above belong to earlier layouts; the layout
+  of record passes, and the top's pending rows for them are removed. Its
+  margins are thin (setup +2.3 ps, hold +1.4 ps).

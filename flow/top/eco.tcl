@@ -164,10 +164,10 @@ if {$skew_pins ne ""} {
 
 # Named edits, for paths whose repair the estimates misjudge. On the fourth
 # ECO's layout sign-off read setup -40.2 ps into clock_gate_1_12's enable:
-# the session had resized rebuffer37790 from BUFx12f to BUFx10 (about
-# 30 ps slower on its routed net) on the estimate of its nets, and the
-# last net, 110 um to the gate, runs 95 um on M2 (2,817 ohm in one
-# segment), which brings a slew of 161 ps to the enable.
+# on the estimate of its nets that session had sized rebuffer37790 up to
+# BUFx10 where the second ECO had taken BUFx12f (about 30 ps slower on its
+# routed net), and the last net, 110 um to the gate, runs 95 um on M2
+# (2,817 ohm in one segment), which brings a slew of 161 ps to the enable.
 proc eco_pin {name} {
   set pin [get_pins -quiet $name]
   if {[llength $pin] != 1} {

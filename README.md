@@ -17,8 +17,8 @@ from a clean checkout (run `build/top`, flow 66138a9, run record *Top
 clock tree and routing*, section *Fourth machine*; the fifth machine's
 placement has the same counts), folded into four rows of about 490 um
 each. The routed strip, drawn the same way, is `runs/top_routed.png` (run
-`build/top_route_vt_eco`, the second timing ECO's routed layout, flow
-8fedd3b, fifth machine).
+`build/top_route_eco5_vt3`, the layout of record, flow c210cfb, fifth
+machine).
 
 ## Targets
 
@@ -26,10 +26,11 @@ Figures name the run record in `runs/` that holds them and the commit of the
 RTL or flow they were made from. Placement figures use placement parasitics
 and ideal clocks, and the top's figures rest on the tile's abstract views and
 on the typical-only SRAM model, so they are estimates. The routed top's
-rows come from the fifth machine: `build/top_route` (detailed route
-inside `make signoff`, flow 0c23f66) and `build/top_route_vt_eco` (the
-same layout after threshold swaps and the second timing ECO, flow
-8fedd3b), each judged by a whole `signoff run`.
+rows come from the fifth machine: the layout of record
+`build/top_route_eco5_vt3` (the route `build/top_route` of `make signoff`,
+flow 0c23f66, after the timing ECOs of `flow/top/eco_chain.mk`, last flow
+c210cfb), judged by a whole `signoff run` (`build/signoff/ltm_top_eco5vt3`);
+figures of the route before the ECOs name `build/top_route`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -42,68 +43,73 @@ same layout after threshold swaps and the second timing ECO, flow
 | tile power, workload | (input to the top's drop) | 15.23 mW at TT | same |
 | parent size | about 13,000 placed | 34,146 logic cells, 57,463 placed with 5,244 port buffers, 5,163 repeaters, 0 hold buffers and 12,910 taps, over four times the requirements' figure (design review R5: the size is corrected from the first placement) | *Top placement with local copies of the broadcasts*, `build/top_r11`; dce6129 |
 | parent size, sign-off check | at most 1.5 times the planned 26,000 cells, buffers and ties aside | 34,146 of at most 39,000 (pass), 36,414 cells after synthesis | `signoff run --only size` on `build/top_r11`'s netlist; dce6129 |
-| SLVT share | at most 35% of instances | tile 10.2% placed (2,940 of 28,746), 9.5% routed; top 7.1% placed, 6.8% routed (3,846 of 56,514), 6.9% after the second timing ECO (3,898 of 56,671) | floorplan checks; `make -f flow/top/route_flow.mk checks` on `build/top_route` (0c23f66) and `build/top_route_vt_eco` (8fedd3b), floorplan part passes on both |
+| SLVT share | at most 35% of instances | tile 10.2% placed (2,940 of 28,746), 9.5% routed; top 7.1% placed, 6.8% routed (3,846 of 56,514), 6.9% on the layout of record (3,908 of 56,657) | floorplan checks; `make -f flow/top/route_flow.mk checks` on `build/top_route` (0c23f66) and `build/top_route_eco5_vt3` (c210cfb), floorplan part passes on both |
 | strip | about 28:1, channels at most 10 um | 1950.534 x 69.660 um (28.0:1), channels 5.130 um | same |
 | top timing, 888 ps at SS | placed WNS no worse than -44 ps | +0.9 ps, TNS 0 (was -1,409 ps on the first placement) | same |
 | top clock tree, 888 ps at SS | sign-off slack (the tree stage's own figures are estimates) | tree stage: WNS -58.1 ps, TNS -336 ps, hold +10.1 ps, 7,572 hold buffers; branches within -22.4 and +31.7 ps of the 823.9 ps target before useful skew | *Top clock tree and routing*, `build/top_route`; flow e660132 |
 | top global route | no overflow (R9) | 0 overflow, 1,055,876 um; on its parasitics WNS -65.1 ps, TNS -3,871 ps, hold +7.6 ps before repair, and -7.3 ps, -11.0 ps, +15.0 ps after the flow's repair (475 buffers); rebuilt with repair margins: 0 overflow, 1,059,686 um, after repair +16.6 ps, TNS 0, hold +5.55 ps (SS) and +5.68 ps (FF) | same, `build/top_grt2` and `build/top_grt4`, flow eb05e7a; rebuilt `build/top_route`, flow fa84093 |
-| top detailed route | no violations | fifth machine (`build/top_route`, in `make signoff`): 0 violations, 626,755 vias, 61 min on 14 threads, the same layout as the rebuild on the machine before; routing of the second timing ECO (`build/top_route_vt_eco`): 0 violations, 946,024 um, 628,726 vias; sign-off's `routing` passes on it. Machine before: 0 violations after the rebuild; the first route's 28 link shorts were cleared by `link_clear.tcl` | *Top clock tree and routing*, section *Fifth machine*; 0c23f66, 8fedd3b |
-| top sign-off, whole run | SIGNOFF PASS | second timing ECO (`build/signoff/ltm_top_eco`, `--record`, 8fedd3b): SIGNOFF OPEN, 28 passed, open `slack` only (setup at SS -61.1 ps on 5 endpoints, hold at FF -15.5 ps on 73); `routing`, `lvs`, `drc`, `electrical`, `ir`, `power`, `levels`, `clocks` pass. Route before it (`build/signoff/ltm_top`, inside `make signoff`, 0c23f66): SIGNOFF FAIL, 26 passed; failed `routing` (its pending row named a violation that this route lacks), `electrical` (9 slew pins), `record` (power now counts the tiles, and setup); open `slack`; `lvs`, `drc`, `ir`, `levels`, `clocks` pass. Machine before: SIGNOFF FAIL, 26 passed after the threshold swaps | *Top clock tree and routing*, section *Fifth machine*; `runs/top_signoff_route.txt` |
-| top timing, routed, 888 ps | sign-off slack | second timing ECO (`build/top_route_vt_eco`): setup at SS -61.1 ps (5 endpoints, `access_address[5]` into `u_bank_18.sram_address[4]` behind hold buffer `hold38206`), hold at FF -15.5 ps (73, inputs of `u_bank_10` and `u_bank_17`) and at TT -8.9 ps (35), no slew pin; the ECO's session had read +15.3 ps and +10.0 ps, since it timed edited nets with no wire. Route before it (`build/top_route`): setup -34.2 ps (31 endpoints), hold at FF -29.2 ps (107), at TT -16.0 ps (15), 9 slew pins; after its threshold swaps, by that session: -14.9 ps, -19.8 ps (12), 4 slew pins | same |
-| tile-to-parent paths, flat | positive slack | second timing ECO (`build/top_route_vt_eco_flat`): every check passes in both modes at SS and FF, worst `cfg_` setup +9.8 ps at SS (T5), worst hold +5.7 ps at FF (T6's `res_data[26]`). Route before it (`build/top_route_flat`): four tiles' `cfg_` returns miss setup at SS, worst T1 -32.8 ps, and T3's `res_data[8]` hold at FF by 1.7 ps; `shift` passes | *Top clock tree and routing*, section *Fifth machine* |
-| static IR, top share | 1.8% per rail at the workload's power | sign-off of `build/top_route`, power 203.61 mW with the tiles counted: VDD 1.09% (7.65 mV), VSS 1.32% (9.22 mV); own drop report: worst tile T2 and T5 at 1.317% (VSS), worst SRAM `u_bank_19` at 0.409% (VSS), no failure. Machine before, with the tiles' power not counted (81.81 mW): VDD 0.78%, VSS 0.83% | *Top clock tree and routing*, section *Fifth machine*; `build/signoff/ltm_top`, `build/top_route_ir`; 6c65e02 |
+| top detailed route | no violations | layout of record: the fifth ECO's router (`build/top_route_eco5`) 0 violations, 945,837 um, 628,607 vias, 29 min on 14 threads; sign-off's `routing` and `drc` pass. Route before the ECOs (`build/top_route`, in `make signoff`): 0 violations, 626,755 vias, 61 min on 14 threads. Machine before: 0 violations after the rebuild; the first route's 28 link shorts were cleared by `link_clear.tcl` | *Top clock tree and routing*, sections *Fifth machine* and *Fifth machine, next session*; 0c23f66, ec51d36 |
+| top sign-off, whole run | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed (not applicable: `frozen`, `antenna`, `rebuilt`, `faults`, `record`), on the layout of record (`build/signoff/ltm_top_eco5vt3`, `--record`, c210cfb) and on the layout before its last swap (`build/signoff/ltm_top_eco5`, ec51d36). Before the ECOs (`build/signoff/ltm_top`, inside `make signoff`, 0c23f66): SIGNOFF FAIL, 26 passed | *Top clock tree and routing*, section *Fifth machine, next session*; `runs/top_signoff_route.txt` |
+| top timing, routed, 888 ps | sign-off slack | layout of record, both modes: setup at SS +2.3 ps in `func` (`clock_gate_1_12`'s enable; +678.6 ps in `shift`), TNS 0; hold at FF +1.4 ps (`u_bank_9.sram_address[4]`), at TT +11.3 ps, at SS +15.3 ps; no pin over a slew limit; clock skew 205 ps, port skew 28.9 ps. Route before the ECOs (`build/top_route`): setup -34.2 ps (31 endpoints, TNS -409 ps), hold at FF -29.2 ps (107), at TT -16.0 ps (15), 9 slew pins | same |
+| tile-to-parent paths, flat | positive slack | layout of record (`build/top_route_eco5_vt3_flat`): every check passes in both modes at SS and FF; worst `cfg_` setup +1.6 ps at SS (T1's `cfg_rdata[9]`), worst hold +7.5 ps at FF (T6's `res_data[2]`). Route before the ECOs (`build/top_route_flat`): four tiles' `cfg_` returns miss setup at SS, worst T1 -32.8 ps | same |
+| static IR, top share | 1.8% per rail at the workload's power | layout of record, power 203.62 mW with the tiles counted: VDD 1.09% (7.65 mV), VSS 1.32% (9.22 mV); own drop report (`build/top_route_eco5_vt3_ir`): worst tile T2 and T5 at 1.317% (VSS), worst SRAM `u_bank_19` at 0.409% (VSS), no failure | *Top clock tree and routing*, section *Fifth machine, next session*; `build/signoff/ltm_top_eco5vt3` |
 | absorption | at most 96 cycles | 27 cycles | bench, workload run; dce6129 |
 | settings loop | at most 9 cycles | 8 cycles | bench, train run; dce6129 |
 | bench | BENCH PASS, under 40 s | 10 runs pass, about 33 s | bench at both levels; 9f66867 |
 | mutants | 26 of 30 and 14 of 20 | top 30 of 30 and 18 of 20; tile 30 of 30 and 20 of 20 | `make -j5 ci` on a clean clone of 29554d3 (RTL dce6129) |
 | coverage | 90% of lines and branches | 98.4% of lines, 95.6% of branches | same |
-| scan flush | every chain | tile: 4 chains pass; top: all 37 chains pass on the routed top with the routed tile (`make scan-top` on `build/top_route`'s `6_final.odb`, fifth machine), and on the second timing ECO's layout | *Scan flush*; *Top clock tree and routing*, section *Fifth machine*; 0c23f66, 8fedd3b |
+| scan flush | every chain | tile: 4 chains pass; top: all 37 chains pass on the layout of record (`make scan-top TOP_SCAN_WORK=build/top_route_eco5_vt3`) and on the layouts before it (`build/top_route_eco5_vt2`, `build/top_route_vt_eco`, `build/top_route`) | *Scan flush*; c210cfb |
 
 ## Status
 
-Figures of this part come from the fifth machine (flow 0c23f66 to
-8fedd3b); run record *Top clock tree and routing*, section *Fifth
-machine: make signoff end to end, and the timing ECO again*.
+**Both levels are signed off: `ltm_tile` and `ltm_top` each read SIGNOFF
+PASS in a whole `signoff run`, in `func` and `shift` at SS, TT and FF.**
+Figures of this part come from the fifth machine; run record *Top clock
+tree and routing*, sections *Fifth machine: make signoff end to end, and
+the timing ECO again* and *Fifth machine, next session: named edits and
+swaps to sign-off*.
 
-- `make signoff` ran to its end from a clean checkout for the first time
-  (3 h 10 min): the tile again SIGNOFF PASS (27 passed), its views equal
-  to the committed ones, `make xprop`, `make scan-tile` and `make
-  tile-checks` pass; the top placed, routed with 0 violations and judged
-  by a whole sign-off run: SIGNOFF FAIL, 26 passed, setup at SS -34.2 ps,
-  hold at FF -29.2 ps, 9 slew pins, as on the machine before. Its drop
-  report step read the route flow's default sign-off folder and failed
-  (fixed in 6c65e02; on the top's folder it passes). Every count equals the rebuild on the
-  machine before: the flow gives the same layout at the same thread
-  counts.
-- Power now counts the tiles (203.61 mW), and the drop with it reads
-  VDD 1.09% and VSS 1.32%, within the top's 1.8%. The scan flush passes
-  all 37 chains on the routed top and on the ECO layout.
-- The second timing ECO (threshold swaps, then skew buffers, resizing
-  and 98 hold buffers, routed again with 0 violations) reads at sign-off:
-  SIGNOFF OPEN with 28 checks passed and `slack` the one open check:
-  setup at SS -61.1 ps on 5 endpoints (behind a new hold buffer), hold at
-  FF -15.5 ps on 73 (inputs of two SRAMs whose clock pins took skew
-  buffers); `routing`, `lvs`, `drc`, `electrical`, `ir` and `clocks`
-  pass, and flat timing of the tile-to-parent paths passes in both modes
-  at SS and FF. Its session had read setup +15.3 ps and hold +10.0 ps: a
-  probe shows that it timed every net that an edit touched with no wire
-  at all. From 16e3a52 the stage estimates under the SPEF; a third ECO
-  with the platform's wire values then read setup -99 ps, and a fourth
-  with M4 and M5 values +8.5 ps and hold -9.8 ps (one hold buffer
-  inserted), on its own estimates. The fourth was routed
-  (`build/top_route_vt_eco4`, 0 violations) and a partial sign-off run
-  reads setup at SS -40.2 ps on 2 endpoints and hold at FF -9.7 ps on 13,
-  with no slew pin; its whole sign-off has not run.
-- The clock check now loads the RVT views and fails on any cell without
-  a timing model; that was why it had read a register behind RVT skew
-  buffers as unclocked. It fails on the ECO layout: the SRAM clock pins
-  of `u_bank_10` and `u_bank_17`, given two skew buffers each, arrive
-  after the parent's mean.
-- The top is not signed off. Next: an ECO whose estimates and hold repair
-  are judged against sign-off before routing, then whole sign-off.
-- Open besides: the wire guard of the ECO has not been seen to fail on a
-  bad input; `DRT-1231` on an unmoved pin (cause unknown; its flop's nets
-  are routed again from the start); `RSZ-0064` at the tree stage.
+- Tile: SIGNOFF PASS, 27 passed (`build/signoff/ltm_tile`, inside `make
+  signoff`, flow 0c23f66); its views equal the committed ones; `make
+  xprop`, `make scan-tile` and `make tile-checks` pass.
+- Top: the route of `make signoff` (`build/top_route`, 0 router
+  violations) read SIGNOFF FAIL with setup at SS -34.2 ps, hold at FF
+  -29.2 ps and 9 slew pins. The timing ECOs of `flow/top/eco_chain.mk`
+  (`make top-eco`) take it to the layout of record
+  `build/top_route_eco5_vt3`: threshold swaps; a repair ECO with skew
+  buffers, routed again; an ECO of two named edits on the one path that
+  estimates had misjudged (a resize, and a buffer halfway along a 110 um
+  net that ran 95 um on M2), routed again with 0 violations; then
+  threshold swaps on sign-off's parasitics, the last three named after
+  trials (`make -f flow/top/route_flow.mk vt-trial`). Its whole sign-off
+  (`build/signoff/ltm_top_eco5vt3`, `--record`, flow c210cfb): **SIGNOFF
+  PASS**, 29 passed; setup +2.3 ps at SS, hold +1.4 ps at FF; power
+  203.62 mW; drop VDD 1.09%, VSS 1.32%.
+- Own scripts on the layout of record, all passing: flat timing of the
+  tile-to-parent paths in both modes at SS and FF (worst setup +1.6 ps,
+  hold +7.5 ps); the drop at every tile and SRAM (worst tile 1.317%,
+  SRAM 0.409%, against 1.8%); the floorplan checks (SLVT 6.9%); the clock
+  check (every SRAM clock pin within 0 to 120 ps before the parent's mean
+  of 894.3 ps; `u_bank_10` and `u_bank_17`, with a skew buffer each, 9.4
+  and 21.4 ps before it); the scan flush of all 37 chains.
+- `make signoff` now runs the ECO chain after the route and judges the
+  layout of record (the sign-off, flat timing, drop report, checks and
+  scan flush); the chain's steps skip where their results exist, and
+  the top's stamps redo them when `flow/top/eco_chain.mk` or an ECO
+  script changes. The chain as a whole has run on this machine's kept
+  results (each step's command ran by hand in this order, and `make
+  top-eco` then ran its sign-off parasitics steps and skipped the
+  layouts); it has not run from a clean checkout. Its named edits and
+  swaps name cells of the layouts before them, which the flow repeats at
+  the same thread counts; a missing name stops the step.
+- Open: the margins are thin (setup +2.3 ps, hold +1.4 ps at sign-off;
+  flat `cfg_` setup +1.6 ps). The ECO wire guard (the share of nets that
+  keep their wires) has not been seen to fail on a bad input;
+  `DRT-1231` on an unmoved pin (cause unknown; its flop's nets are routed
+  again from the start); `RSZ-0064` at the tree stage; a chain of seven
+  hold buffers on `access_address[5]`'s path. The stock flow's own final
+  report reads a drop of 132% on the top (its own sources, not the
+  bumps); sign-off's `ir` and the own drop report are the figures used.
 
 Figures of the fourth machine (layouts lost; run record *Top clock tree
 and routing*, sections *Fourth machine*): the same tile, placement,
@@ -284,10 +290,12 @@ on every level. Other targets:
 | `make tile-views` | the tile's abstract LEF and Liberty (one corner a session) from the routed tile, compared with the committed ones in `views/` |
 | `make top-place`, `make top-route`, `make top` | the top's flow from the committed tile views through placement, or to the final report, or (with the tile's layout from `make tile`) to GDS; routing on `ROUTE_CORES`, 14 threads; detailed routing alone took 3.5 hours on the machine of flow a8bdd4c, and its first two iterations 0.64 of their time there on the current machine |
 | `make -f flow/top/route_flow.mk route-probe` | the detailed router's iterations 0 to `PROBE_LAST_ITERATION` alone on the global route, and where its violations lie (`flow/top/drc_map.tcl`) |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the project's own scripts; the tile, its views, its sign-off, `xprop`, `scan-tile` and `tile-checks` run beside the top's placement and routing; the top's ECO is not in it yet |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the project's own scripts; the tile, its views, its sign-off, `xprop`, `scan-tile` and `tile-checks` run beside the top's placement and routing; then the top's timing ECOs (`make top-eco`) and, on the layout of record, the whole sign-off, flat timing, the drop report, the checks and the scan flush |
+| `make top-eco` | the timing ECOs from the routed top to the layout of record `build/top_route_eco5_vt3` (`flow/top/eco_chain.mk`), each from the layout before it and sign-off's parasitics of that layout; a step runs where its result is missing |
 | `make -f flow/top/route_flow.mk checks`, `clock-check` | the floorplan targets held on the routed top, then clock insertion delay and skew (`flow/checks/top_clocks.tcl`; `CLOCK_STAGE` picks another stage, such as `4_cts`) |
 | `make -f flow/top/route_flow.mk vt-hold VT_SPEF_DIR=<sign-off out>/parasitics` | ECO of the routed top without routing, in a folder of its own: the band rail links that the router's last report shows shorted are removed (`link_clear.tcl`), then slew, setup and hold are mended by swaps between LVT, RVT and SLVT flavors of the same cells (`vt_hold.tcl`), then finish and GDS there |
-| `make -f flow/top/route_flow.mk drc-fix`, `eco`, `eco-route`, `rail-links` | routing ECO (reroutes the nets of the router's last violations), timing ECO (slew, setup and hold repair from sign-off's parasitics, with the router's last violations and the band rail's links; about as long as a detailed route, since the router routes the whole top again), the ECO's routing again from its saved database after the router stopped (`ECO_ROUTE_ALL=1`: every signal net anew) and the band rail's links alone on a finished top, each in a folder of its own, then finish and GDS there; `drc-fix` has not run; `eco`'s router stopped three times with DRT-1231 |
+| `make -f flow/top/route_flow.mk drc-fix`, `eco`, `eco-route`, `rail-links` | routing ECO (reroutes the nets of the router's last violations), timing ECO (slew, setup and hold repair from sign-off's parasitics, with the router's last violations and the band rail's links; about as long as a detailed route, since the router routes the whole top again), the ECO's routing again from its saved database after the router stopped (`ECO_ROUTE_ALL=1`: every signal net anew) and the band rail's links alone on a finished top, each in a folder of its own, then finish and GDS there; `drc-fix` has not run; `eco`'s router stopped three times with DRT-1231; `eco` also takes named edits alone (`ECO_REPAIR=0`, `ECO_RESIZE`, `ECO_BUFFERS`) |
+| `make -f flow/top/route_flow.mk vt-trial VT_TRIALS=<file>` | trials of named threshold swaps on sign-off's parasitics, each undone (`vt_trial.tcl`); `vt-hold VT_SWAPS=... VT_PASSES=` then makes the chosen ones |
 
 A stage is redone when the content of its inputs changes, with every stage
 after it (`flow/common/freshen.tcl`, stamps in `build/tile/stamps` and
