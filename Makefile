@@ -148,7 +148,7 @@ TOP_PLACE_INPUTS := flow/top/global_place_pre.tcl flow/top/global_place_post.tcl
 TOP_CTS_INPUTS := $(addprefix flow/top/,route.mk route_flow.mk cts_pre.tcl cts_trunk.tcl cts_post.tcl cts_balance.tcl)
 TOP_GRT_INPUTS := $(addprefix flow/top/,route_pre_global.tcl m4_tracks.tcl route_post_global.tcl grt_balance.tcl)
 TOP_ROUTE_INPUTS := flow/top/edge_pins.tcl flow/top/route_final_rc.tcl
-TOP_ECO_INPUTS := $(addprefix flow/top/,eco_chain.mk eco.tcl eco_access.tcl eco_route.tcl drc_nets.tcl \
+TOP_ECO_INPUTS := $(addprefix flow/top/,eco_chain.mk eco.tcl eco_guard.tcl eco_access.tcl eco_route.tcl drc_nets.tcl \
   band_rail.tcl vt_hold.tcl link_clear.tcl)
 TOP_ECO_WORKS := build/top_route_vt build/top_route_vt_eco4 build/top_route_eco5 build/top_route_eco5_vt \
   build/top_route_eco5_vt2 build/top_route_eco5_vt3

@@ -487,15 +487,7 @@ if {$::env(ECO_DRC_NETS) == 1} {
 } else {
   utl::info FLW 67 "ECO_DRC_NETS=0: the nets of the router's last report are not added."
 }
-proc eco_wired {block} {
-  set count 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      incr count
-    }
-  }
-  return $count
-}
+source [file join [file dirname [info script]] eco_guard.tcl]
 set wired [eco_wired $block]
 set destroyed 0
 foreach {name net} $nets {
@@ -520,11 +512,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_co
 # the other nets keep their wires (global routing may take a few more off
 # the nets it routes again; the run whose in-session pin access took every
 # wire off would have stopped here)
-set kept [eco_wired $block]
-utl::info FLW 76 "$kept nets keep their wires, of [expr {$wired - $destroyed}] left after the removal."
-if {$kept < 0.95 * ($wired - $destroyed)} {
-  error "eco: only $kept nets keep their wires"
-}
+eco_wire_guard $block $wired $destroyed
 
 # a database to start the routing again from
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb

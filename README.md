@@ -103,9 +103,7 @@ swaps to sign-off*.
   swaps name cells of the layouts before them, which the flow repeats at
   the same thread counts; a missing name stops the step.
 - Open: the margins are thin (setup +2.3 ps, hold +1.4 ps at sign-off;
-  flat `cfg_` setup +1.6 ps). The ECO wire guard (the share of nets that
-  keep their wires) has not been seen to fail on a bad input;
-  `DRT-1231` on an unmoved pin (cause unknown; its flop's nets are routed
+  flat `cfg_` setup +1.6 ps). `DRT-1231` on an unmoved pin (cause unknown; its flop's nets are routed
   again from the start); `RSZ-0064` at the tree stage; a chain of seven
   hold buffers on `access_address[5]`'s path. The stock flow's own final
   report reads a drop of 132% on the top (its own sources, not the
