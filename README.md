@@ -96,12 +96,11 @@ swaps to sign-off*.
   layout of record (the sign-off, flat timing, drop report, checks and
   scan flush); the chain's steps skip where their results exist, and
   the top's stamps redo them when `flow/top/eco_chain.mk` or an ECO
-  script changes. The chain as a whole has run on this machine's kept
-  results (each step's command ran by hand in this order, and `make
-  top-eco` then ran its sign-off parasitics steps and skipped the
-  layouts); it has not run from a clean checkout. Its named edits and
-  swaps name cells of the layouts before them, which the flow repeats at
-  the same thread counts; a missing name stops the step.
+  script changes. The chain ran whole in a clean clone of 7df80b0
+  from a copy of `build/top_route` (2 h 32 min): every layout's DEF
+  equals the one made by hand line for line but the date. Its named
+  edits and swaps name cells of the layouts before them, which the flow
+  repeats at the same thread counts; a missing name stops the step.
 - Open: the margins are thin (setup +2.3 ps, hold +1.4 ps at sign-off;
   flat `cfg_` setup +1.6 ps). `DRT-1231` on an unmoved pin (cause unknown; its flop's nets are routed
   again from the start); `RSZ-0064` at the tree stage; a chain of seven
