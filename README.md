@@ -101,6 +101,8 @@ swaps to sign-off*.
   equals the one made by hand line for line but the date. Its named
   edits and swaps name cells of the layouts before them, which the flow
   repeats at the same thread counts; a missing name stops the step.
+  `make signoff` as a whole, with the chain in it, has not run from a
+  clean checkout.
 - Open: the margins are thin (setup +2.3 ps, hold +1.4 ps at sign-off;
   flat `cfg_` setup +1.6 ps). `DRT-1231` on an unmoved pin (cause unknown; its flop's nets are routed
   again from the start); `RSZ-0064` at the tree stage; a chain of seven
