@@ -213,8 +213,8 @@ buffer sits between every top ``fe_`` port and the tile pin.
      - in
      - 1
      - ``clk_core``
-     - a rising edge starts training; an edge before the core is ready is
-       ignored
+     - a rising edge starts training, and an edge before the core is ready
+       or while a command runs is ignored
    * - ``ad_busy``
      - out
      - 1
@@ -229,7 +229,8 @@ buffer sits between every top ``fe_`` port and the tile pin.
      - out
      - 8
      - ``clk_core``
-     - per tile: a phase hit its ceiling or a comparator lost lock in training
+     - per tile, set when a phase hits its ceiling or a comparator loses
+       lock in training, and cleared when training starts
    * - ``ad_irq``
      - out
      - 1
@@ -287,7 +288,8 @@ In PRBS31 mode each subchannel sends the sequence ``b[n] = b[n-31] xor
 b[n-28]``, 32 bits a cycle, bit ``i`` of the word being UI ``i``. After reset
 the generator of subchannel ``k`` holds the bits ``b[-31]`` to ``b[-1]``
 equal to the 31-bit value ``k+1``, with ``b[-31]`` as its least significant
-bit, so that the first word is the next 32 bits of the sequence. The generators
+bit, so that the first word is the next 32 bits of the sequence. The first
+word is on ``fe_tx_data`` from edge ``E`` (see "Reset latency"). The generators
 run in every cycle, whatever the mode.
 
 In codeword-walk mode the word of subchannel ``k`` has bit ``i`` equal to bit
@@ -328,7 +330,9 @@ Checker
 
 The checker of each comparator is unlocked after reset, after a change of
 pattern mode and after a reseed. While unlocked it takes the aligned data word
-as its seed. In PRBS31 mode the seed is accepted when bits 31 to 1 are neither
+as its seed. On a change of pattern mode the checker seeds from the S0 capture
+at edge ``A - 1``, which still holds the old pattern, so it locks through a
+reseed. In PRBS31 mode the seed is accepted when bits 31 to 1 are neither
 all zeros nor all ones, and the checker then predicts each later word from its own state with the
 PRBS31 recurrence. In walk mode the seed is accepted when it is neither all
 zeros nor all ones, and every later word is predicted equal to the seed. A word
@@ -362,8 +366,10 @@ counts is ignored. Let ``A`` be the first edge at which ``fe_mon_phase`` and
 ``fe_mon_offset`` of all five comparators show the dwell's point; ``A`` is two
 cycles after the tile pin sees ``dwl_start``. The dwell counts the aligned words
 formed from the S0 captures at edges ``A+S+1`` to ``A+S+L``, where ``S`` is the
-settle register and ``L`` the dwell length register. ``L`` below 128 counts
-128 words, and ``L`` is at most ``2^20 - 1``. Counters restart from zero with the first counted word.
+settle register and ``L`` the dwell length register. A dwell takes ``S`` when
+it starts and ``L`` when its counting starts. ``L`` below 128 counts 128 words,
+and ``L`` is at most ``2^20 - 1``. Counters restart from zero with the first
+counted word.
 
 The dwell closes at the edge that folds its last word (cycle 0). At cycle 1
 every counter is copied into the snapshot, shifted right by ``result_shift``
@@ -561,7 +567,8 @@ two stages and registers the result once more for each tile. A reset pulse on
 either reset input must last at least two cycles of its clock. It refuses APB
 accesses, and keeps the dwell scheduler, the controller and the result
 collector idle, until 16 cycles after its own synchronized reset has risen.
-``STATUS.core_ready`` shows this.
+``STATUS.core_ready`` shows this. An access taken at the edge at which
+``core_ready`` rises is still refused.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -625,15 +632,17 @@ Control and status registers
      - Name
      - Bits
    * - ``0x00``
-     - CTRL, write only
+     - CTRL, write only, reads 0
      - ``[0]`` start training, ``[1]`` start sweep, ``[2]`` single dwell,
-       ``[3]`` clear maps; a 1 starts the command, a command written while busy
-       is ignored
+       ``[3]`` clear maps. A 1 starts the command, and a command written while
+       busy is ignored. If several bits are 1, only the lowest starts.
    * - ``0x04``
      - STATUS, read only
      - ``[0]`` busy, ``[1]`` training done, ``[3:2]`` training phase (0 skew, 1
        equalization, 2 offset), ``[4]`` sweep done, ``[5]`` core ready,
-       ``[15:8]`` fail per tile
+       ``[15:8]`` fail per tile as on ``ad_fail``. The training phase is kept
+       after training ends and is 0 after reset. Sweep done is cleared when
+       the next sweep starts.
    * - ``0x08``
      - IRQ, write 1 to clear
      - ``[0]`` training done, ``[1]`` sweep done
@@ -642,10 +651,12 @@ Control and status registers
      - ``[1:0]``, reset 0
    * - ``0x10``
      - DWELL_CFG
-     - ``[0]`` pattern of sweep and single dwells (0 PRBS31, 1 walk)
+     - ``[0]`` pattern of sweep and single dwells (0 PRBS31, 1 walk), read
+       when a command starts
    * - ``0x14``
      - POINT
-     - ``[4:0]`` phase, ``[11:8]`` offset of a single dwell
+     - ``[4:0]`` phase, ``[11:8]`` offset of a single dwell, read when a
+       command starts
    * - ``0x18``
      - TRAIN_CFG
      - ``[3:0]`` settle count ``N`` (reset 4), ``[10:8]`` mirror ``m`` (reset 4),
@@ -663,6 +674,10 @@ Control and status registers
        which the parent's result input register holds the first sign word
        (cycle 3 of the dwell) to the cycle of the last of its 40 merge writes,
        saturating at 255
+
+Other offsets of the block are refused. STATUS ``[4]`` and IRQ ``[1]`` are set
+when a sweep ends, and a single dwell sets neither. TRAIN_CFG and TRAIN_POINT
+can be written during training, and they apply from the next dwell.
 
 Training
 --------
@@ -690,13 +705,16 @@ that was not a hold; the first such step of a phase, and any step in the same
 direction as the previous one, restart the count. A settled code gets only holds for the rest
 of the phase. A phase ends when every code of every tile has settled, or after
 the ceiling's number of dwells, when every tile with an unsettled code gets its
-fail flag. A tile whose sign word shows an unlocked checker in any training
-dwell also gets its fail flag. Training ends after the offset phase.
+fail flag. The count is compared with ``N`` after each steering dwell, and the
+dwells of a phase with the ceiling after each dwell. A tile whose sign word
+shows an unlocked checker in any training dwell also gets its fail flag.
+Training ends after the offset phase.
 
 Step beats have priority on a tile's ``cfg_`` port. An APB access to a tile
 waits for the port and is issued as one beat. Beats take effect in the order
 in which they are issued, and the controller's copy always equals the tile's
-code once the beats have landed.
+code once the beats have landed. The next training dwell's ``A`` is 16 cycles
+after the latest tile's close, after the steps of the dwell have landed.
 
 Sweeps and maps
 ---------------
@@ -704,8 +722,8 @@ Sweeps and maps
 A sweep runs one dwell at each of the 512 points, phase 0 to 31 and, within
 each phase, offset 0 to 15, in DWELL_CFG's pattern. A single dwell runs at
 POINT. Sweep and single dwells merge into the maps; training dwells do not.
-The next dwell is started once every tile's sign word for the previous one has
-reached the parent.
+In a sweep, a dwell's ``A`` is 10 cycles after the latest tile's close of the
+previous dwell.
 
 Bank ``b = 5p + k`` holds comparator ``k`` of tile ``2p`` at words 0 to 127 and
 of tile ``2p+1`` at words 128 to 255. The word within a half is ``{phase[4:0],

@@ -142,10 +142,14 @@ tile. Every comparator has one bit-error counter and ``P`` class counters.
 At the close every counter is copied into a snapshot, shifted right by
 ``result_shift`` and saturated to 16 bits. The tile forms the sign word in the
 same cycle and then streams its results to the parent. The next dwell can start
-while the results stream. The parent starts it once every sign word of the
-previous dwell has reached its input registers, so a point takes at least
-``S + L + 11`` cycles. At the reset values (``S`` of 64, ``L`` of 128) this is
-203 cycles, and a sweep of 512 points takes about 104,000 cycles (92 us).
+while the results stream. In a sweep the parent starts it once every sign word
+of the previous dwell has reached the center block, and its point is at the
+front end 10 cycles after the latest close, so a point takes ``S + L + 14``
+cycles. At the reset values (``S`` of 64, ``L`` of 128) this is 206 cycles, and
+a sweep of 512 points takes about 105,500 cycles (94 us). In training the
+controller also waits for the tiles' settled flags and lands its steps first,
+so the next point is at the front end 16 cycles after the latest close and a
+point takes ``S + L + 20`` cycles.
 The bit-error counts of the last closed dwell can also be read in the tile's
 registers.
 
@@ -692,11 +696,12 @@ comparators) within 96 cycles of its close.
 Each bank takes two merges a dwell, one from each tile of its pair, in turn.
 A read-modify-write takes five cycles of the bank (read, capture, add,
 modify, write), of which two use the single SRAM port, so a bank is busy for
-ten cycles of every dwell of at least 139 cycles. An APB access that a merge
+ten cycles of every dwell of at least 142 cycles. An APB access that a merge
 meets can delay it by one read-modify-write at most, that is by up to four
-cycles. The ABSORB
-register counts from cycle 3, so the time from the close is ABSORB plus 3
-cycles. The testbench reports that time as ``absorb_cycles``.
+cycles. The ABSORB register counts from cycle 3, so the time from the close is
+ABSORB plus 3 cycles. The testbench reports that time as ``absorb_cycles``.
+When ``S`` or ``L`` differ between tiles, the 96 cycles count from the latest
+close, and ABSORB includes the spread between closes.
 
 Boundary timing
 ~~~~~~~~~~~~~~~
