@@ -8,7 +8,7 @@ export FLOW_HOME
 
 .PHONY: all bench xprop scan-tile mutants mutants-top mutants-tile coverage ci ci-flow \
   tile-gp tile-place tile tile-views tile-checks scan-top \
-  top-synth top-place top top-route top-eco top-checks early early-tile early-top signoff clean
+  top-synth top-place top top-route top-eco top-checks handoff early early-tile early-top signoff clean
 
 all: tile tile-views top
 
@@ -211,6 +211,23 @@ top-eco:
 	$(MAKE) -j1 --no-print-directory -f flow/top/eco_chain.mk chain
 	$(call TOP_FRESHEN,record)
 
+# hand-off views of both levels: the tile's from its routed layout and the
+# committed views, the top's from the layout of record (route_flow.mk);
+# each mode's SDC names its budgets' reference registers, so it stands
+# without sign-off's helper, and must time the layout as the original does
+# (flow/handoff/sdc.sh)
+TILE_HANDOFF := build/handoff/ltm_tile
+handoff:
+	test -f $(TILE_RESULTS)/6_final.odb
+	rm -rf $(TILE_HANDOFF)
+	mkdir -p $(TILE_HANDOFF)
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_HANDOFF)/ltm_tile.gds
+	cp $(TILE_RESULTS)/6_final.v $(TILE_HANDOFF)/ltm_tile.v
+	cp $(TILE_RESULTS)/6_final.spef $(TILE_HANDOFF)/ltm_tile.spef
+	cp $(addprefix views/,$(VIEW_FILES)) $(TILE_HANDOFF)/
+	flow/handoff/sdc.sh ltm_tile $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_HANDOFF)
+	$(ROUTE_MK) handoff ROUTE_WORK=$(TOP_FINAL)
+
 # every level from a clean checkout to GDS, then sign-off and the project's
 # own scripts; a failing step does not stop the ones after it, and the
 # target fails at the end if any did. The tile, its views, its sign-off and
@@ -235,6 +252,7 @@ signoff:
 	$(ROUTE_MK) ir-report ROUTE_WORK=$(TOP_FINAL) SIGNOFF_OUT=build/signoff/ltm_top || failed=1; \
 	$(ROUTE_MK) checks ROUTE_WORK=$(TOP_FINAL) || failed=1; \
 	$(MAKE) scan-top TOP_SCAN_WORK=$(TOP_FINAL) || failed=1; \
+	$(MAKE) handoff || failed=1; \
 	test $$failed -eq 0
 
 # early constraint and tap checks: the placed tile, and the top's netlist

@@ -9,7 +9,9 @@ if {$corner ni {SS FF}} {
   exit 1
 }
 set libraries $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach library [lsort [glob $libraries/asap7sc7p5t_*_{LVT,SLVT,RVT}_${corner}_nldm_2*.lib*]] {
+# the RVT FF library of the simple cells is also linked under the other
+# libraries' date, so the glob finds it twice
+foreach library [lsearch -all -inline -not [lsort [glob $libraries/asap7sc7p5t_*_{LVT,SLVT,RVT}_${corner}_nldm_2*.lib*]] *_250407.*] {
   read_liberty $library
 }
 read_liberty $libraries/fakeram_256x64.lib

@@ -306,17 +306,26 @@ clock-check:
 	$(ORFS) ASAP7_USE_VT="LVT SLVT RVT" run RUN_SCRIPT=$(CURDIR)/flow/checks/top_clocks.tcl RUN_LOG_NAME_STEM=clock_check_$(CLOCK_STAGE) \
 	  CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_SPEF='$(CLOCK_SPEF)' TILE_LATENCY_LIB='$(TILE_LATENCY_LIB)'
 
-# hand-off views: GDS, abstract, Liberty a corner a session, netlist, SPEF, SDC
-HANDOFF := build/handoff/ltm_top
-HANDOFF_LIB = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract/write_lib.tcl \
+# hand-off views of ROUTE_WORK: GDS, abstract, Liberty a corner a session,
+# netlist, SPEF, and each mode's SDC with its budgets' reference registers
+# named (flow/handoff/sdc.sh); the RVT views as well, which a layout after
+# vt-hold or an ECO holds
+HANDOFF ?= build/handoff/ltm_top
+NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+HANDOFF_LIB = $(ORFS) ASAP7_USE_VT="LVT SLVT RVT" run RUN_SCRIPT=$(CURDIR)/flow/abstract/write_lib.tcl \
   TILE_ODB=$(abspath $(RESULTS))/6_final.odb TILE_SPEF=$(abspath $(RESULTS))/6_final.spef \
   MODEL_SDC=$(abspath $(HANDOFF))/model.sdc
 handoff:
+	test -f $(RESULTS)/6_final.odb
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/ltm_top.gds
 	cp $(RESULTS)/6_final.v $(HANDOFF)/ltm_top.v
 	cp $(RESULTS)/6_final.spef $(HANDOFF)/ltm_top.spef
-	cp constraints/ltm_top_func.sdc constraints/ltm_top_shift.sdc $(HANDOFF)/
+	FLOW_HOME=$(FLOW_HOME) MACRO_LIBS_SS="$(NLDM)/fakeram_256x64.lib $(VIEWS)/ltm_tile_ss.lib" \
+	  MACRO_LIBS_TT="$(NLDM)/fakeram_256x64.lib $(VIEWS)/ltm_tile_tt.lib" \
+	  MACRO_LIBS_FF="$(NLDM)/fakeram_256x64.lib $(VIEWS)/ltm_tile_ff.lib" \
+	  flow/handoff/sdc.sh ltm_top $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(HANDOFF)
 	TILE_ODB=$(abspath $(RESULTS))/6_final.odb LEF_OUT=$(abspath $(HANDOFF))/ltm_top.lef SUPPLY_LAYER=M9 \
 	  openroad -no_init -no_splash -exit flow/abstract/write_lef.tcl
 	printf 'create_clock -name clk_core -period 888 [get_ports clk_core]\ncreate_clock -name clk_apb -period 5000 [get_ports clk_apb]\n' \
