@@ -88,3 +88,9 @@ reason = "scan flops and chains are inserted during placement"
 # the parent's map SRAM, which the bench simulates around the tile
 [[macro]]
 name = "fakeram_256x64"
+
+# power over the bench's peak workload alone: every class counting on PRBS31
+# while the maps merge, from the sweep's start to its end
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -100,6 +100,16 @@ scheme = "qualified"
 from = ["answer_tag", "answer_rdata", "answer_error"]
 reason = "answer held while the acknowledge or idle is raised, taken once the synchronized acknowledge or idle is seen"
 
+# power over the bench's peak workload alone: every class counting on PRBS31
+# while the maps merge, from the sweep's start to its end. The specification
+# counts each SRAM at 5 mW in all. Its Liberty view gives 2 x 1.345 pJ a
+# cycle on the clock pin, 3.03 mW at 1.125 GHz, and 0.13 mW of leakage, so
+# 1.84 mW is added to each.
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+macro_mw.fakeram_256x64 = 1.84
+
 # Supply enters only at the bump row on the strip's center line. Each bump
 # feeds its net's M9 straps where they cross its M8 straps under a 20 um pad.
 # flow/ir/bumps.tcl writes these points from the floorplan.
