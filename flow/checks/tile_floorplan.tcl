@@ -1,7 +1,8 @@
-# openroad -exit flow/checks/tile_floorplan.tcl, with DATABASE set to a placed
-# or later ltm_tile database; run from the repository's root. Utilization is
-# judged on the placed database alone, since the specification sizes the
-# outline from the placed cell area, before the clock tree and hold repair.
+# openroad -exit flow/checks/tile_floorplan.tcl, with DATABASE set to a
+# globally placed or later ltm_tile database; run from the repository's root.
+# Utilization is judged only before the clock tree, since the specification
+# sizes the outline from the placed cell area, before the clock tree and hold
+# repair.
 set failures 0
 proc fail {message} {
   global failures
@@ -141,7 +142,11 @@ foreach net [$block getNets] {
     fail "signal net [$net getName] is routed on $top"
   }
 }
-puts "$routed_nets routed signal nets"
+if {$routed_nets == 0} {
+  puts "signal wire layers not judged: no signal net is routed"
+} else {
+  puts "$routed_nets routed signal nets"
+}
 
 # supply straps: a quarter of M6 at most, and M5 half a micron clear of the pin slots on both long edges
 set slot_bottom [$die yMin]

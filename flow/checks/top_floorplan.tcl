@@ -38,6 +38,7 @@ foreach {name value} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 SCAN_CHAINS {clk
 if {![dict exists $settings TILE_CHANNEL] || [dict get $settings TILE_CHANNEL] > 10.0} {
   fail "setting TILE_CHANNEL is over 10 um"
 }
+puts "scan chains not judged beyond SCAN_CHAINS: the top's scan flush traces them"
 
 # outline: a strip about 28 times as long as high, along x
 set length [$die dx]
@@ -203,6 +204,12 @@ if {[$block findBTerm clk_core] ne "NULL"} {
 puts "ports: [dict get $counts front_end] on the front-end edge, [dict get $counts adapter] on the adapter edge"
 
 # band: once placed, every front-end port's buffer stands below the tiles
+set placed_cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE" && [$inst isPlaced]} {
+    incr placed_cells
+  }
+}
 set tile_bottom [expr {[$die yMin] + [lindex $band_top 0]}]
 set buffers 0
 foreach bterm [$block getBTerms] {
@@ -216,14 +223,22 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-puts "front-end port cells in the band: $buffers"
+if {$placed_cells == 0} {
+  puts "front-end band not judged: no logic cell is placed"
+} elseif {$buffers == 0} {
+  fail "no front-end port buffer is placed"
+} else {
+  puts "front-end port cells in the band: $buffers"
+}
 
 # layers: signal wires up to M7, supply straps alone on M8 and M9
 set top_signal [[$tech findLayer M7] getRoutingLevel]
+set routed_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
+    incr routed_nets
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
     while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
@@ -237,6 +252,11 @@ foreach net [$block getNets] {
   if {[llength [$net getSWires]] > 0} {
     fail "signal net [$net getName] has special wires"
   }
+}
+if {$routed_nets == 0} {
+  puts "signal wire layers not judged: no signal net is routed"
+} else {
+  puts "$routed_nets routed signal nets"
 }
 foreach net {VDD VSS} {
   set layers {}
