@@ -42,7 +42,9 @@ TILE_STAGES := \
   later "$(TILE_LATER_INPUTS)" "$(TILE_RESULTS)/4_* $(TILE_RESULTS)/5_* $(TILE_RESULTS)/6_*"
 TILE_FRESHEN = tclsh flow/common/freshen.tcl $(1) $(TILE_WORK)/stamps $(TILE_STAGES)
 
-# through global placement, as CI runs it
+# through global placement, as CI runs it, with the flow's checks and the
+# floorplan and scan targets on the global placement (the chains are
+# stitched at its end)
 tile-gp:
 	$(call TILE_FRESHEN,check)
 	$(TILE_ORFS) $(TILE_RESULTS)/3_3_place_gp.odb
@@ -50,6 +52,8 @@ tile-gp:
 	$(TILE_ORFS) run RUN_SCRIPT=flow/checks/placed_flow.tcl RUN_LOG_NAME_STEM=placed_flow_check \
 	  DATABASE=$(TILE_RESULTS)/3_3_place_gp.odb SDC=$(TILE_RESULTS)/2_floorplan.sdc
 	! grep -n "WARNING STA" $(TILE_LOGS)/placed_flow_check.log
+	DATABASE=$(TILE_RESULTS)/3_3_place_gp.odb openroad -no_init -no_splash -exit flow/checks/tile_floorplan.tcl \
+	  | tee $(TILE_LOGS)/floorplan_check_gp.log
 
 tile-place:
 	$(call TILE_FRESHEN,check)
@@ -256,7 +260,8 @@ signoff:
 	test $$failed -eq 0
 
 # early constraint and tap checks: the placed tile, and the top's netlist
-# synthesized against views of that placed tile
+# synthesized against views of that placed tile; then the top's floorplan
+# from that netlist, held to its floorplan targets
 early: early-tile early-top
 
 early-tile:
@@ -267,6 +272,9 @@ early-top:
 	$(TOP_MK) synth TILE_VIEWS=build/early_views TOP_WORK=build/early_top
 	signoff run signoff/ltm_top.toml -D tile_views=build/early_views \
 	  --early build/early_top/results/asap7/ltm_top/base/1_2_yosys.v --out build/signoff_early_top
+	$(TOP_MK) floorplan TILE_VIEWS=build/early_views TOP_WORK=build/early_top
+	DATABASE=build/early_top/results/asap7/ltm_top/base/2_floorplan.odb openroad -no_init -no_splash -exit \
+	  flow/checks/top_floorplan.tcl | tee build/early_top/logs/asap7/ltm_top/base/floorplan_check.log
 
 # continuous integration, in parallel (make -j5 ci): function at both
 # levels beside the tile's flow through global placement
@@ -274,7 +282,7 @@ ci: bench xprop coverage mutants-top mutants-tile ci-flow
 
 ci-flow:
 	$(MAKE) --no-print-directory NUM_CORES=4 tile-gp
-	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory NUM_CORES=4 early
 
 clean:
 	rm -rf build/tile build/top build/signoff_*
