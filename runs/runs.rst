@@ -349,3 +349,14 @@ placement parasitics and ideal clocks.
      - 0 router violations; ``drc`` pass
      - 56,657 instances; 945,837 um, 628,607 vias
      - same
+   * - CI in a clean clone (``.ci/run``), floorplan and scan checks on the tile's global placement and the top's early floorplan; 13 min 27 s, rc 0
+     - ``ltm_tile``, ``ltm_top``
+     - dce6129 (flow of the commit that adds this row)
+     - tile global placement; top floorplan
+     - --
+     - --
+     - --
+     - --
+     - --
+     - tile 29,614 instances, 56.85%; top 36,418 instances, SLVT 13.4%
+     - *Tile synthesis and placement*, section *Floorplan and scan checks in CI*

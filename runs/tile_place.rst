@@ -135,3 +135,93 @@ The check was seen to fail on a copy of the database in which the pin of
 SIGNOFF PARTIAL, with lock, placement (taps), exceptions, constrained and sdc
 passing. The early run does not judge slack, clocks or anything after
 placement.
+
+Floorplan and scan checks in CI
+-------------------------------
+
+CI now holds the tile's global placement (``3_3_place_gp.odb``) to
+``flow/checks/tile_floorplan.tcl`` at the end of ``make tile-gp``, and
+``make early`` floorplans the top from its early netlist and runs
+``flow/checks/top_floorplan.tcl`` on that floorplan. A failing check fails
+CI.
+
+The tile's chains are stitched by ``flow/common/scan_stitch.tcl`` as the
+global placement's last hook, before the flow writes ``3_3_place_gp.odb``,
+so they are judged there in full. Utilization reads the same as on the
+detailed placement, because timing-driven global placement keeps its
+repair's buffers and the later repair added none: 29,614 instances and
+56.85% on ``3_3_place_gp.odb``, ``3_4_place_resized.odb`` and
+``3_place.odb``. Pins, straps, chains and the SLVT share also read the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check in CI
+     - Before
+     - After
+   * - tile
+     - constraints, macros and supplies (``placed_flow.tcl``)
+     - also utilization, outline, pin edges, order and layers, straps, chains,
+       SLVT share and the settings, on the global placement
+   * - top
+     - none
+     - strip, channels, tiles, SRAM placement and orientation, pins, supply
+       layers, SLVT share and the settings, on the early floorplan
+
+Nothing is routed on either database, and nothing but taps and ties is
+placed on the top's floorplan. Each check now prints what it could not
+judge for that reason. The tile's check on ``3_place.odb`` in ``make
+signoff`` prints the same wire line, so the tile's wires are held to M5 by
+its ``MAX_ROUTING_LAYER`` setting and sign-off's ``top_layer`` limit, not by
+a wire check. CI run of the clean clone
+(``.ci/run``, ``make -j5 ci``, rc 0 in 13 min 27 s)::
+
+   utilization 56.9%, core 120.37 x 58.32 um, die 121.45 x 60.48 um
+   signal wire layers not judged: no signal net is routed
+   scan chains of 990 991 990 991 flops, 3962 scan flops
+   SLVT 2940 of 28746 instances, 10.2%
+   tile floorplan: pass
+
+   scan chains not judged beyond SCAN_CHAINS: the top's scan flush traces them
+   strip 1950.53 x 69.66 um, aspect 28.0
+   ports: 5073 on the front-end edge, 175 on the adapter edge
+   front-end band not judged: no logic cell is placed
+   signal wire layers not judged: no signal net is routed
+   SLVT 4887 of 36418 instances, 13.4%
+   top floorplan: all checks passed
+
+The top's floorplan took 85 s by the flow's own stage times, after the
+early synthesis. The flow was CI's last job: the top's mutants ended at
+703 s, the top's early sign-off at about 711 s and its floorplan check at
+807 s. The top's global placement of the early netlist took 1,581 s on four
+threads, too long for CI, so CI holds the top at its floorplan. On that
+placement the check passed with 5,072 port cells in the band and SLVT 3,123
+of 44,323 instances (7.0%).
+
+Neither check judges the keep-outs beyond the tile's M5 clearance of its pin
+slots: the SRAMs' and tiles' halos and the blockage under the adapter pins
+are not checked. The top's chains are traced only by ``make scan-top``.
+
+A clone outside the repository with ``SCAN_CHAINS = clk_core 0 3`` in
+``flow/tile/config.mk`` ran ``make NUM_CORES=4 tile-gp``. The flow stitched
+three chains, the flow's own check still read ``PLACED_FLOW PASS``, and the
+floorplan check stopped the target::
+
+   FAIL setting SCAN_CHAINS does not ask for four chains
+   FAIL chain 3 breaks after 0 flops
+   FAIL chain 3 mixes clocks
+   scan chains of 1320 1321 1321 0 flops, 3962 scan flops
+   tile floorplan: 3 failures
+   make: *** [Makefile:54: tile-gp] Error 1
+
+The clock line is a side effect of a chain with no flops. The probe
+``tests/floorplan/bad_inputs.tcl`` builds bad inputs outside the repository
+from CI's databases and passes when both checks pass on those databases and
+fail on each bad input::
+
+   FAIL front-end port fe_rx_data[40] is not on the outer edge
+   FAIL chain 2 breaks after 500 flops
+   FAIL the chains hold 3472 of 3962 scan flops
+   FAIL setting MAX_ROUTING_LAYER is not M7
+   FAIL bank 0 SRAM is R0, not MY
+   probe: pass

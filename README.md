@@ -277,7 +277,16 @@ The test command, which CI runs, is
 
 It runs the testbench, the four-state run and mutants at both levels beside the
 tile's flow through global placement and its checks, then `signoff run --early`
-on every level. Other targets:
+on every level. The tile's global placement is held to the floorplan and scan
+targets (`flow/checks/tile_floorplan.tcl`), and the top is floorplanned from
+its early netlist and held to its own (`flow/checks/top_floorplan.tcl`). On
+these databases nothing is routed, so signal wire layers are left to
+sign-off's `top_layer` limit and the routed top's check. The top's check
+also leaves its front-end band (placed later) and its chains (`make
+scan-top`). Each check prints what it did not judge. Of the keep-outs, the
+tile's check holds its M5 straps clear of the pin slots, but neither check
+judges the halos of the SRAMs and tiles or the blockage under the adapter
+pins. Other targets:
 
 | target | what it does |
 |---|---|
