@@ -8,7 +8,7 @@ export FLOW_HOME
 
 .PHONY: all bench xprop scan-tile mutants mutants-top mutants-tile coverage ci ci-flow \
   tile-gp tile-place tile tile-views tile-checks scan-top \
-  top-synth top-place top top-route top-eco top-checks handoff early early-tile early-top signoff clean
+  top-synth top-place top top-route top-eco handoff early early-tile early-top signoff clean
 
 all: tile tile-views top
 
@@ -65,9 +65,11 @@ tile:
 	$(TILE_ORFS) finish
 	$(call TILE_FRESHEN,record)
 
-# floorplan and scan targets of the placed tile
+# floorplan and scan targets of the placed tile, then of the routed one
+# (its wire layers; utilization is judged before the tree)
 tile-checks:
 	DATABASE=$(TILE_RESULTS)/3_place.odb openroad -no_init -no_splash -exit flow/checks/tile_floorplan.tcl
+	DATABASE=$(TILE_RESULTS)/6_final.odb openroad -no_init -no_splash -exit flow/checks/tile_floorplan.tcl
 
 # function: the bench at both levels (the tile is tested where it stands)
 bench:

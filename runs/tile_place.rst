@@ -198,9 +198,26 @@ threads, too long for CI, so CI holds the top at its floorplan. On that
 placement the check passed with 5,072 port cells in the band and SLVT 3,123
 of 44,323 instances (7.0%).
 
-Neither check judges the keep-outs beyond the tile's M5 clearance of its pin
-slots: the SRAMs' and tiles' halos and the blockage under the adapter pins
-are not checked. The top's chains are traced only by ``make scan-top``.
+The keep-outs were added to both checks afterwards. The tile's check
+holds every port 2 um clear of the die's corners, besides its M5 straps'
+clearance of the pin slots. The top's check holds a halo of ``SRAM_HALO``
+(1.5 um) on every side of each SRAM, with no logic cell in it once cells
+are placed, and a placement blockage over the top row under the
+adapter's ports. The tiles carry no halo, and the channel check spaces
+them. On CI's databases of this machine (``make NUM_CORES=4 early``)::
+
+   keep-outs: SRAM halos of 1.5 um, top row clear under the adapter's ports
+   top floorplan: all checks passed
+
+The same checks pass on the placed top (``build/top``'s ``3_place.odb``).
+The probe ``tests/floorplan/bad_inputs.tcl`` gained three bad inputs, each
+failing as expected::
+
+   FAIL port fe_rx_data[0] is within 2 um of a corner
+   FAIL bank 0 SRAM has no halo
+   FAIL no placement blockage covers the top row under the adapter's ports
+
+The top's chains are traced only by ``make scan-top``.
 
 A clone outside the repository with ``SCAN_CHAINS = clk_core 0 3`` in
 ``flow/tile/config.mk`` ran ``make NUM_CORES=4 tile-gp``. The flow stitched

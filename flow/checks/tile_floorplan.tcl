@@ -73,7 +73,8 @@ if {$unplaced > 0} {
   fail "$unplaced instances are not placed"
 }
 
-# pins: front end on the outer edge (y = 0), the rest on the inner edge, on M3 and M5
+# pins: front end on the outer edge (y = 0), the rest on the inner edge, on M3
+# and M5, and 2 um clear of the corners
 set outer {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -87,6 +88,9 @@ foreach bterm [$block getBTerms] {
   set layer [[$box getTechLayer] getName]
   if {$layer ni {M3 M5}} {
     fail "port $name is on $layer"
+  }
+  if {[$box xMin] < [$die xMin] + 2 * $dbu || [$box xMax] > [$die xMax] - 2 * $dbu} {
+    fail "port $name is within 2 um of a corner"
   }
   if {[string match fe_* $name]} {
     if {[$box yMin] != [$die yMin]} {

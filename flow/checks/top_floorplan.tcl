@@ -231,6 +231,73 @@ if {$placed_cells == 0} {
   puts "front-end port cells in the band: $buffers"
 }
 
+# keep-outs: a halo of SRAM_HALO round every SRAM with no logic cell in it,
+# and a placement blockage over the top row under the adapter's ports
+if {![dict exists $settings SRAM_HALO]} {
+  fail "setting SRAM_HALO is missing"
+} else {
+  set halo_width [expr {round([dict get $settings SRAM_HALO] * $dbu)}]
+  set keep_boxes {}
+  dict for {bank inst} $srams {
+    set halo [$inst getHalo]
+    if {$halo eq "NULL"} {
+      fail "bank $bank SRAM has no halo"
+      continue
+    }
+    if {[lsort -unique [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]] ne $halo_width} {
+      fail "bank $bank SRAM's halo is not [um $halo_width] um on every side"
+    }
+    set box [$inst getBBox]
+    lappend keep_boxes [list $bank [expr {[$box xMin] - $halo_width}] [expr {[$box yMin] - $halo_width}] \
+      [expr {[$box xMax] + $halo_width}] [expr {[$box yMax] + $halo_width}]]
+  }
+  set intruders 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    foreach keep $keep_boxes {
+      lassign $keep bank x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        incr intruders
+        if {$intruders <= 5} {
+          fail "[$inst getName] lies in bank $bank SRAM's halo"
+        }
+      }
+    }
+  }
+  if {$intruders > 5} {
+    fail "[expr {$intruders - 5}] more cells lie in SRAM halos"
+  }
+}
+set adapter_left {}
+set adapter_right {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    if {[$box yMax] == [$die yMax]} {
+      set adapter_left [expr {$adapter_left eq "" ? [$box xMin] : min($adapter_left, [$box xMin])}]
+      set adapter_right [expr {$adapter_right eq "" ? [$box xMax] : max($adapter_right, [$box xMax])}]
+    }
+  }
+}
+set core_top [[$block getCoreArea] yMax]
+set covered 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {$adapter_left ne "" && [$box yMax] == $core_top && [$box xMin] <= $adapter_left && [$box xMax] >= $adapter_right} {
+    set covered 1
+  }
+}
+if {$adapter_left eq ""} {
+  fail "no port on the adapter edge to keep the top row clear under"
+} elseif {!$covered} {
+  fail "no placement blockage covers the top row under the adapter's ports"
+} else {
+  puts "keep-outs: SRAM halos of [dict get $settings SRAM_HALO] um, top row clear under the adapter's ports"
+}
+
 # layers: signal wires up to M7, supply straps alone on M8 and M9
 set top_signal [[$tech findLayer M7] getRoutingLevel]
 set routed_nets 0

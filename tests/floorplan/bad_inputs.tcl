@@ -75,6 +75,10 @@ bad_database $tile_db scan_link $scratch/tile_scan_link.odb
 check "tile, chain 2 cut" tile_floorplan.tcl $scratch/tile_scan_link.odb $root \
   "FAIL chain 2 breaks after 500 flops"
 
+bad_database $tile_db corner_pin $scratch/tile_corner_pin.odb
+check "tile, front-end pin at the corner" tile_floorplan.tcl $scratch/tile_corner_pin.odb $root \
+  "FAIL port fe_rx_data\[0\] is within 2 um of a corner"
+
 check "top, early floorplan" top_floorplan.tcl $top_db $root ""
 
 bad_config top MAX_ROUTING_LAYER M8 $scratch/top_config
@@ -84,6 +88,14 @@ check "top, signals up to M8" top_floorplan.tcl $top_db $scratch/top_config \
 bad_database $top_db sram_orient $scratch/top_sram_orient.odb
 check "top, bank 0 SRAM in R0" top_floorplan.tcl $scratch/top_sram_orient.odb $root \
   "FAIL bank 0 SRAM is R0, not MY"
+
+bad_database $top_db sram_halo $scratch/top_sram_halo.odb
+check "top, bank 0 SRAM without its halo" top_floorplan.tcl $scratch/top_sram_halo.odb $root \
+  "FAIL bank 0 SRAM has no halo"
+
+bad_database $top_db adapter_blockage $scratch/top_adapter_blockage.odb
+check "top, no blockage under the adapter's ports" top_floorplan.tcl $scratch/top_adapter_blockage.odb $root \
+  "FAIL no placement blockage covers the top row under the adapter's ports"
 
 puts [expr {$status ? "probe: FAIL" : "probe: pass"}]
 exit $status

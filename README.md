@@ -283,10 +283,10 @@ its early netlist and held to its own (`flow/checks/top_floorplan.tcl`). On
 these databases nothing is routed, so signal wire layers are left to
 sign-off's `top_layer` limit and the routed top's check. The top's check
 also leaves its front-end band (placed later) and its chains (`make
-scan-top`). Each check prints what it did not judge. Of the keep-outs, the
-tile's check holds its M5 straps clear of the pin slots, but neither check
-judges the halos of the SRAMs and tiles or the blockage under the adapter
-pins. Other targets:
+scan-top`). Each check prints what it did not judge. The keep-outs held are
+the tile's ports 2 um clear of its corners and its M5 straps clear of the
+pin slots, each SRAM's 1.5 um halo with no cell in it, and the placement
+blockage over the top row under the adapter's ports. Other targets:
 
 | target | what it does |
 |---|---|
