@@ -1,7 +1,7 @@
 name,figure,value
 ltm_tile,bench_absorb_cycles,27
 ltm_tile,bench_settings_loop_cycles,8
-ltm_tile,bench_workload_end_ns,66637
+ltm_tile,bench_workload_end_ns,67545
 ltm_tile,bench_workload_start_ns,1126
 ltm_tile,cell_area_um2,4264.64
 ltm_tile,core_area_um2,7019.75
@@ -10,7 +10,7 @@ ltm_tile,excepted_endpoints,0
 ltm_tile,exceptions,2
 ltm_tile,hold_slack_ns,0.010159
 ltm_tile,period_ns,0.888
-ltm_tile,power_mw,15.2502
+ltm_tile,power_mw,15.8316
 ltm_tile,setup_slack_ns,0.030255
 ltm_tile,synth_cells,29637
 ltm_tile,timed_endpoints,16622

@@ -101,3 +101,54 @@ tile's; ``make tile-views`` compares the views that it writes with them
 and fails on a difference. With one byte of a table in the committed
 ``ltm_tile_ff.lib`` changed, it failed with ``tile view ltm_tile_ff.lib
 differs from views/ltm_tile_ff.lib``; restored, it passed.
+
+Power over the peak workload
+----------------------------
+
+The requirements count power at the peak workload, which is the bench's
+sweep: all eight tiles counting every class on PRBS31 while the maps merge.
+Sign-off had averaged the whole workload run, 81.9 us with set-up and
+read-back. It now counts from the run's ``workload_start_ns`` (1,126 ns)
+to its ``workload_end_ns`` (67,545 ns) at both levels (``[power]``
+``from_ns`` and ``to_ns``), so the tile's figure is over 66.4 us of sweep.
+
+On the sixth machine (build folder lost again; checkout of fa02175, whose
+tile inputs later commits leave unchanged), ``make tile``
+and ``make tile-views`` rebuilt the tile from 19:24 to 20:24, the
+detailed router taking 2,192 s on 8 threads beside the top's placement,
+and the views equal the committed ones. ``make xprop``, ``make
+scan-tile`` and ``make tile-checks`` pass. Whole sign-off with the
+window (``-j 4``, ``build/signoff/ltm_tile``)::
+
+   PASS  power        3 of 3 items passed, 1362 s
+   PASS  ir           2 of 2 items passed, 1432 s
+   FAIL  record       17 of 18 items passed, 0 s
+           fail power_mw: 15.832, recorded as 15.25 (within 0.305)
+
+The record failed only on the new power, so the run was repeated with
+``--record``, which renewed ``runs/signoff.csv``::
+
+   SIGNOFF PASS ltm_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Whole run
+     - Peak workload
+   * - power at TT
+     - 15.23 mW
+     - 15.83 mW
+   * - drop, VDD
+     - 0.343%
+     - 0.343% (2.40 mV at ``clkbuf_leaf_236_clk_core_regs``)
+   * - drop, VSS
+     - 0.389%
+     - 0.389% (2.72 mV at ``clkbuf_5_20__f_clk_core_regs``)
+
+The sweep draws only 4% more than the whole run, not the 20.5 mW that
+the run record *Top early static IR drop* reckoned if all of the energy
+fell in the sweep: the set-up and read-back keep the tree and counters
+running too. The worst drop stays at the same two clock buffers to five
+digits, since the tree's current is the same in every cycle. Timing,
+area and wire figures equal those above.
