@@ -360,3 +360,14 @@ placement parasitics and ideal clocks.
      - --
      - tile 29,614 instances, 56.85%; top 36,418 instances, SLVT 13.4%
      - *Tile synthesis and placement*, section *Floorplan and scan checks in CI*
+   * - tile, sixth machine, sign-off over the peak workload (``build/signoff/ltm_tile``, ``--record``)
+     - ``ltm_tile``
+     - dce6129 (flow of the commit that adds this row)
+     - GDS, whole sign-off: SIGNOFF PASS, 26 passed; 15.83 mW, drop 0.389%
+     - +30.3
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0 router violations; ``drc`` pass
+     - 4,264.6 um2 of cells, 61.1% routed
+     - *Tile sign-off with the smaller clock buffers*, section *Power over the peak workload*; *Hand-off views*

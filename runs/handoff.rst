@@ -1,0 +1,55 @@
+Hand-off views
+==============
+
+``make handoff`` writes the views that chip integration takes, for both
+levels, into ``build/handoff/``: GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF and the SDC of each mode. The tile's come from its routed
+layout and the committed ``views/``, the top's from the layout of record,
+with the RVT cells' views, which that layout holds since its threshold
+swaps. The top's target had copied GDS, netlist and SPEF from the route
+before the timing ECOs and written its Liberty without the RVT views.
+
+The project's SDCs take their port budgets from sign-off's helper
+``at_mean_arrival``, which an integrator does not have. The hand-off copy of
+each mode's SDC (``flow/handoff/write_sdc.tcl``) loads the layout at all
+three corners, lets the helper choose its register, and writes that
+register's clock pin into the copy as the ``-reference_pin``, with
+``set_propagated_clock`` in place of the helper. Its header gives the
+clock's mean arrival at the registers at each corner. ``flow/handoff/sdc.sh``
+then times the layout with the original and with the copy and requires the
+same worst slack, total negative slack and endpoint count for setup and
+hold at every corner. That comparison is coarse: a copy that named another
+register would pass it wherever the worst paths do not count from that
+register.
+
+Tile, sixth machine (``build/tile``, the rebuild of fa02175's tile inputs)
+---------------------------------------------------------------------------
+
+Each mode took about 3.5 minutes (one write and two timing runs)::
+
+   clk_core: budgets from g_lane[0].u_rx_lane.u_data_aligner.previous[25]$_DFF_P_/CLK
+   clk_core mean arrival at its registers: SS 199.9 ps TT 145.5 ps FF 113.6 ps
+   SS setup worst 30.26 ps, total 0.00 ps, 8311 endpoints
+   SS hold worst 30.95 ps, total 0.00 ps, 8311 endpoints
+   TT setup worst 101.18 ps, total 0.00 ps, 8311 endpoints
+   TT hold worst 18.47 ps, total 0.00 ps, 8311 endpoints
+   FF setup worst 136.77 ps, total 0.00 ps, 8311 endpoints
+   FF hold worst 9.86 ps, total 0.00 ps, 8311 endpoints
+
+In ``shift`` the reference is ``g_lane[0].u_rx_lane.class_mask[23]``'s
+clock pin (SS 195.6 ps, TT 142.9 ps, FF 112.0 ps), and the copy again
+times the tile as the original does (setup at SS +2,779.45 ps, hold at FF
++12.67 ps, 5,239 endpoints). These runs take the SDC's own drivers and
+loads, not sign-off's port settings, so their slacks differ from the
+sign-off run's in ``shift``.
+
+The probe ``tests/handoff/sdc_probe.sh`` names ``cfg_rdata[0]``'s flop,
+at the inner edge, in a copy of the ``func`` SDC, and the comparison sees
+it::
+
+   < SS setup worst 30.26 ps, total 0.00 ps, 8311 endpoints
+   > SS setup worst 28.18 ps, total 0.00 ps, 8311 endpoints
+   PROBE PASS the comparison sees another reference register
+
+The top's hand-off has not run on this machine: its layout of record is
+being rebuilt.

@@ -299,6 +299,7 @@ blockage over the top row under the adapter's ports. Other targets:
 | `make top-place`, `make top-route`, `make top` | the top's flow from the committed tile views through placement, or to the final report, or (with the tile's layout from `make tile`) to GDS; routing on `ROUTE_CORES`, 14 threads; detailed routing alone took 3.5 hours on the machine of flow a8bdd4c, and its first two iterations 0.64 of their time there on the current machine |
 | `make -f flow/top/route_flow.mk route-probe` | the detailed router's iterations 0 to `PROBE_LAST_ITERATION` alone on the global route, and where its violations lie (`flow/top/drc_map.tcl`) |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the project's own scripts; the tile, its views, its sign-off, `xprop`, `scan-tile` and `tile-checks` run beside the top's placement and routing; then the top's timing ECOs (`make top-eco`) and, on the layout of record, the whole sign-off, flat timing, the drop report, the checks and the scan flush |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and an SDC of each mode; the tile's from its routed layout and `views/`, the top's from the layout of record with the RVT views. Each SDC is the mode's own with its budgets' reference register named (`flow/handoff/write_sdc.tcl`), so it needs no sign-off helper, and must give the same worst and total slack at every corner as the original (`flow/handoff/sdc.sh`; probe `tests/handoff/sdc_probe.sh`). `make signoff` ends with it |
 | `make top-eco` | the timing ECOs from the routed top to the layout of record `build/top_route_eco5_vt3` (`flow/top/eco_chain.mk`), each from the layout before it and sign-off's parasitics of that layout; a step runs where its result is missing |
 | `make -f flow/top/route_flow.mk checks`, `clock-check` | the floorplan targets held on the routed top, then clock insertion delay and skew (`flow/checks/top_clocks.tcl`; `CLOCK_STAGE` picks another stage, such as `4_cts`) |
 | `make -f flow/top/route_flow.mk vt-hold VT_SPEF_DIR=<sign-off out>/parasitics` | ECO of the routed top without routing, in a folder of its own: the band rail links that the router's last report shows shorted are removed (`link_clear.tcl`), then slew, setup and hold are mended by swaps between LVT, RVT and SLVT flavors of the same cells (`vt_hold.tcl`), then finish and GDS there |
