@@ -278,6 +278,46 @@ buffer sits between every top ``fe_`` port and the tile pin.
      - chain ``4t+c`` is chain ``c`` of tile ``t``; 32 to 35 are the parent's
        ``clk_core`` chains and 36 its ``clk_apb`` chain
 
+Port timing
+~~~~~~~~~~~
+
+The top's port budgets count from the mean arrival of the port's clock at
+the parent's registers, not from the clock at its pin. The time outside the
+subsystem is, in picoseconds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock
+     - Outside
+   * - ``fe_*``
+     - ``func``
+     - ``clk_core``
+     - 310
+   * - ``ad_*``, and ``scan_in`` and ``scan_out`` 0 to 35 (hold only)
+     - ``func``
+     - ``clk_core``
+     - 400
+   * - ``apb_*``, and ``scan_in`` and ``scan_out`` 36 (hold only)
+     - ``func``
+     - ``clk_apb``
+     - 2,500
+   * - every port
+     - ``shift``
+     - the clock of its chain or logic
+     - 2,000
+
+No port gives that phase of ``clk_core``, so the ``fe_`` and ``ad_`` budgets
+count from a phase that neither the front end nor the adapter receives.
+Seen from ``clk_core`` at its pin, each is late by the clock's insertion
+delay, which on the layout of record is 894.3 ps at SS for ``clk_core``. At SS this is
+more than the 888 ps period, so an ``ad_`` output that meets its budget is
+valid about one cycle after the pin's edge. This is an open miss of the
+design. The hand-off SDC of each mode names the register whose clock pin
+is the reference and gives the insertion delay at each corner.
+
 Tile data path
 --------------
 

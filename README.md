@@ -34,13 +34,13 @@ figures of the route before the ECOs name `build/top_route`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed (`build/signoff/ltm_tile`), again with the same figures on each new machine from a clean checkout, last inside `make signoff` on the fifth | *Tile sign-off with the smaller clock buffers*, section *Rebuild on a new machine*; flow 55363b3, d9bad85; *Top clock tree and routing*, section *Fifth machine*, 0c23f66 |
+| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 26 passed with power over the peak workload (sixth machine, `build/signoff/ltm_tile`, `--record`, flow 7821bf6); before that 27 passed with the same timing figures on each new machine from a clean checkout, last inside `make signoff` on the fifth | *Tile sign-off with the smaller clock buffers*, section *Rebuild on a new machine*; flow 55363b3, d9bad85; *Top clock tree and routing*, section *Fifth machine*, 0c23f66 |
 | tile size | about 20,000 placed instances, at most 40,000 | 29,637 cells after synthesis, 29,614 placed; 27,617 at sign-off without buffers and ties | *Tile synthesis and placement* (07b3ab3), *Tile sign-off with the smaller clock buffers* |
 | `PATTERN_CLASSES` | 2, 4 or 8, nearest 20,000 a tile | 4 (the sign terms need two preceding bits, so 2 is not supported) | 07b3ab3 |
 | tile outline | placed area / 0.58, 2:1 | die 121.446 x 60.480 um (2.008:1), 56.9% placed, 61% routed | same |
 | tile timing, 888 ps, 5% OCV | placed WNS no worse than -44 ps; sign-off slack | placed +66.3 ps; sign-off setup +30.3 ps at SS, hold +10.2 ps at FF, both modes | same |
-| tile drop | 0.6% inside a tile | VDD 0.343%, VSS 0.389% | same |
-| tile power, workload | (input to the top's drop) | 15.23 mW at TT | same |
+| tile drop | 0.6% inside a tile | VDD 0.343%, VSS 0.389%, at the peak workload and before it | same; *Tile sign-off with the smaller clock buffers*, section *Power over the peak workload* |
+| tile power, workload | (input to the top's drop) | 15.83 mW at TT over the sweep, the peak workload; 15.23 mW over the whole bench run before | same |
 | parent size | about 13,000 placed | 34,146 logic cells, 57,463 placed with 5,244 port buffers, 5,163 repeaters, 0 hold buffers and 12,910 taps, over four times the requirements' figure (design review R5: the size is corrected from the first placement) | *Top placement with local copies of the broadcasts*, `build/top_r11`; dce6129 |
 | parent size, sign-off check | at most 1.5 times the planned 26,000 cells, buffers and ties aside | 34,146 of at most 39,000 (pass), 36,414 cells after synthesis | `signoff run --only size` on `build/top_r11`'s netlist; dce6129 |
 | SLVT share | at most 35% of instances | tile 10.2% placed (2,940 of 28,746), 9.5% routed; top 7.1% placed, 6.8% routed (3,846 of 56,514), 6.9% on the layout of record (3,908 of 56,657) | floorplan checks; `make -f flow/top/route_flow.mk checks` on `build/top_route` (0c23f66) and `build/top_route_eco5_vt3` (c210cfb), floorplan part passes on both |
@@ -49,10 +49,10 @@ figures of the route before the ECOs name `build/top_route`.
 | top clock tree, 888 ps at SS | sign-off slack (the tree stage's own figures are estimates) | tree stage: WNS -58.1 ps, TNS -336 ps, hold +10.1 ps, 7,572 hold buffers; branches within -22.4 and +31.7 ps of the 823.9 ps target before useful skew | *Top clock tree and routing*, `build/top_route`; flow e660132 |
 | top global route | no overflow (R9) | 0 overflow, 1,055,876 um; on its parasitics WNS -65.1 ps, TNS -3,871 ps, hold +7.6 ps before repair, and -7.3 ps, -11.0 ps, +15.0 ps after the flow's repair (475 buffers); rebuilt with repair margins: 0 overflow, 1,059,686 um, after repair +16.6 ps, TNS 0, hold +5.55 ps (SS) and +5.68 ps (FF) | same, `build/top_grt2` and `build/top_grt4`, flow eb05e7a; rebuilt `build/top_route`, flow fa84093 |
 | top detailed route | no violations | layout of record: the fifth ECO's router (`build/top_route_eco5`) 0 violations, 945,837 um, 628,607 vias, 29 min on 14 threads; sign-off's `routing` and `drc` pass. Route before the ECOs (`build/top_route`, in `make signoff`): 0 violations, 626,755 vias, 61 min on 14 threads. Machine before: 0 violations after the rebuild; the first route's 28 link shorts were cleared by `link_clear.tcl` | *Top clock tree and routing*, sections *Fifth machine* and *Fifth machine, next session*; 0c23f66, ec51d36 |
-| top sign-off, whole run | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed (not applicable: `frozen`, `antenna`, `rebuilt`, `faults`, `record`), on the layout of record (`build/signoff/ltm_top_eco5vt3`, `--record`, c210cfb) and on the layout before its last swap (`build/signoff/ltm_top_eco5`, ec51d36). Before the ECOs (`build/signoff/ltm_top`, inside `make signoff`, 0c23f66): SIGNOFF FAIL, 26 passed | *Top clock tree and routing*, section *Fifth machine, next session*; `runs/top_signoff_route.txt` |
+| top sign-off, whole run | SIGNOFF PASS | fifth machine, with power over the whole bench run: **SIGNOFF PASS**, 29 passed (not applicable: `frozen`, `antenna`, `rebuilt`, `faults`, `record`), on the layout of record (`build/signoff/ltm_top_eco5vt3`, `--record`, c210cfb) and on the layout before its last swap (`build/signoff/ltm_top_eco5`, ec51d36). Before the ECOs (`build/signoff/ltm_top`, inside `make signoff`, 0c23f66): SIGNOFF FAIL, 26 passed | *Top clock tree and routing*, section *Fifth machine, next session*; `runs/top_signoff_route.txt` |
 | top timing, routed, 888 ps | sign-off slack | layout of record, both modes: setup at SS +2.3 ps in `func` (`clock_gate_1_12`'s enable; +678.6 ps in `shift`), TNS 0; hold at FF +1.4 ps (`u_bank_9.sram_address[4]`), at TT +11.3 ps, at SS +15.3 ps; no pin over a slew limit; clock skew 205 ps, port skew 28.9 ps. Route before the ECOs (`build/top_route`): setup -34.2 ps (31 endpoints, TNS -409 ps), hold at FF -29.2 ps (107), at TT -16.0 ps (15), 9 slew pins | same |
 | tile-to-parent paths, flat | positive slack | layout of record (`build/top_route_eco5_vt3_flat`): every check passes in both modes at SS and FF; worst `cfg_` setup +1.6 ps at SS (T1's `cfg_rdata[9]`), worst hold +7.5 ps at FF (T6's `res_data[2]`). Route before the ECOs (`build/top_route_flat`): four tiles' `cfg_` returns miss setup at SS, worst T1 -32.8 ps | same |
-| static IR, top share | 1.8% per rail at the workload's power | layout of record, power 203.62 mW with the tiles counted: VDD 1.09% (7.65 mV), VSS 1.32% (9.22 mV); own drop report (`build/top_route_eco5_vt3_ir`): worst tile T2 and T5 at 1.317% (VSS), worst SRAM `u_bank_19` at 0.409% (VSS), no failure | *Top clock tree and routing*, section *Fifth machine, next session*; `build/signoff/ltm_top_eco5vt3` |
+| static IR, top share | 1.8% per rail at the peak workload's power | at the peak workload: not yet run on the top. Fifth machine's layout of record, at the whole bench run's power and the SRAMs' Liberty 3.16 mW each, below the specified peak: power 203.62 mW with the tiles counted: VDD 1.09% (7.65 mV), VSS 1.32% (9.22 mV); own drop report (`build/top_route_eco5_vt3_ir`): worst tile T2 and T5 at 1.317% (VSS), worst SRAM `u_bank_19` at 0.409% (VSS), no failure | *Top clock tree and routing*, section *Fifth machine, next session*; `build/signoff/ltm_top_eco5vt3` |
 | absorption | at most 96 cycles | 27 cycles | bench, workload run; dce6129 |
 | settings loop | at most 9 cycles | 8 cycles | bench, train run; dce6129 |
 | bench | BENCH PASS, under 40 s | 10 runs pass, about 33 s | bench at both levels; 9f66867 |
@@ -62,12 +62,46 @@ figures of the route before the ECOs name `build/top_route`.
 
 ## Status
 
-**Both levels are signed off: `ltm_tile` and `ltm_top` each read SIGNOFF
-PASS in a whole `signoff run`, in `func` and `shift` at SS, TT and FF.**
-Figures of this part come from the fifth machine; run record *Top clock
-tree and routing*, sections *Fifth machine: make signoff end to end, and
-the timing ECO again* and *Fifth machine, next session: named edits and
-swaps to sign-off*.
+**`ltm_tile` is signed off: SIGNOFF PASS, 26 passed, with power counted
+over the peak workload** (sixth machine, `build/signoff/ltm_tile`,
+`--record`, flow 7821bf6; run record *Tile sign-off with the smaller clock
+buffers*, section *Power over the peak workload*). **`ltm_top` read
+SIGNOFF PASS on the fifth machine, but that run counted power over the
+whole bench run and each SRAM at its Liberty 3.16 mW, below the specified
+peak. Its layout of record was lost with that machine; the rebuild on the
+sixth had reached the detailed route of `build/top_route` when these
+figures were written, so the
+top is not signed off at the peak workload yet.**
+
+- Peak workload: sign-off's power now counts from the sweep's start to its
+  end (`workload_start_ns` to `workload_end_ns`, 1,126 to 67,545 ns) at
+  both levels, and each SRAM at 5 mW in all (`macro_mw` 1.84 mW over its
+  Liberty clock and leakage power). The tile draws 15.83 mW over the
+  sweep against 15.23 mW over the whole run; its drop is unchanged (VDD
+  0.343%, VSS 0.389%, limit 0.6%). The top's power, drop and own drop
+  report at that workload have not run.
+- Port clock phase: the `fe_` budgets, and those of the `ad_` ports and
+  the `clk_core` scan ports in `func`, count from `clk_core`'s mean
+  arrival at the parent's registers, which no port gives. At SS that
+  arrival is 894.3 ps after `clk_core`'s edge at its pin, more than the
+  888 ps period (fifth machine's layout of record, clock check).
+  Listed in `signoff/pending` (`fe_clock_phase`, `ad_clock_phase`) and in
+  the interface's section *Port timing*.
+- Hand-off: `make handoff` builds both levels' views, the top's from the
+  layout of record with the RVT views, and writes SDCs that stand without
+  sign-off's helper and time each layout as the originals do (checked at
+  every corner). It has run on the tile only (run record *Hand-off
+  views*).
+- CI holds the tile's global placement and the top's early floorplan to
+  the floorplan and scan targets, keep-outs included (run record *Tile
+  synthesis and placement*, section *Floorplan and scan checks in CI*).
+  CI rehearsal on a clean clone of 5af8098 with an empty HOME: rc 0,
+  1,151 s beside the top's router.
+
+Figures of the fifth machine (layouts lost; run record *Top clock tree
+and routing*, sections *Fifth machine: make signoff end to end, and the
+timing ECO again* and *Fifth machine, next session: named edits and swaps
+to sign-off*):
 
 - Tile: SIGNOFF PASS, 27 passed (`build/signoff/ltm_tile`, inside `make
   signoff`, flow 0c23f66); its views equal the committed ones; `make
