@@ -95,8 +95,9 @@ top is not signed off at the peak workload yet.**
 - CI holds the tile's global placement and the top's early floorplan to
   the floorplan and scan targets, keep-outs included (run record *Tile
   synthesis and placement*, section *Floorplan and scan checks in CI*).
-  CI rehearsal on a clean clone of 5af8098 with an empty HOME: rc 0,
-  1,151 s beside the top's router.
+  CI rehearsal on a clean clone of ca2f7b2 with an empty HOME: rc 0,
+  1,205 s, niced beside the top's router; later commits change documents
+  only.
 
 Figures of the fifth machine (layouts lost; run record *Top clock tree
 and routing*, sections *Fifth machine: make signoff end to end, and the
