@@ -69,8 +69,8 @@ buffers*, section *Power over the peak workload*). **`ltm_top` read
 SIGNOFF PASS on the fifth machine, but that run counted power over the
 whole bench run and each SRAM at its Liberty 3.16 mW, below the specified
 peak. Its layout of record was lost with that machine; the rebuild on the
-sixth had reached the detailed route of `build/top_route` when these
-figures were written, so the
+sixth had routed `build/top_route` (0 violations) and was writing its
+final report when these figures were written, so the
 top is not signed off at the peak workload yet.**
 
 - Peak workload: sign-off's power now counts from the sweep's start to its
@@ -82,9 +82,10 @@ top is not signed off at the peak workload yet.**
   report at that workload have not run.
 - Port clock phase: the `fe_` budgets, and those of the `ad_` ports and
   the `clk_core` scan ports in `func`, count from `clk_core`'s mean
-  arrival at the parent's registers, which no port gives. At SS that
-  arrival is 894.3 ps after `clk_core`'s edge at its pin, more than the
-  888 ps period (fifth machine's layout of record, clock check).
+  arrival at the parent's registers, which no port gives. That arrival
+  is 839.3 ps after `clk_core`'s edge at its pin at SS, 656.3 ps at TT and
+  548.1 ps at FF (sixth machine's route before the timing ECOs,
+  `build/top_route`, `flow/handoff/write_sdc.tcl`).
   Listed in `signoff/pending` (`fe_clock_phase`, `ad_clock_phase`) and in
   the interface's section *Port timing*.
 - Hand-off: `make handoff` builds both levels' views, the top's from the
