@@ -51,5 +51,34 @@ it::
    > SS setup worst 28.18 ps, total 0.00 ps, 8311 endpoints
    PROBE PASS the comparison sees another reference register
 
-The top's hand-off has not run on this machine: its layout of record is
-being rebuilt.
+Top, sixth machine: trial on the route before the timing ECOs
+---------------------------------------------------------------
+
+``make -f flow/top/route_flow.mk handoff ROUTE_WORK=build/top_route
+HANDOFF=build/handoff_trial/ltm_top`` ran the top's part of ``make
+handoff`` on ``build/top_route`` while the ECO chain ran beside it, to
+try the target before the layout of record exists. It took 17 minutes:
+about 6 for each mode's SDC (one write and two timing runs), then the
+abstract and the three Liberty views (``ltm_top_ss.lib`` 4.4 MB, one
+corner a session). In ``func`` the copy names
+``u_bank_0.data[22]``'s clock pin for ``clk_core`` and
+``apb_prdata[18]``'s for ``clk_apb``, and times the route as the original
+does::
+
+   clk_core mean arrival at its registers: SS 839.3 ps TT 656.3 ps FF 548.1 ps
+   clk_apb mean arrival at its registers: SS 150.9 ps TT 110.1 ps FF 87.1 ps
+   SS setup worst -34.22 ps, total -409.36 ps, 20501 endpoints
+   SS hold worst 2.10 ps, total 0.00 ps, 20481 endpoints
+   TT setup worst 116.05 ps, total 0.00 ps, 20501 endpoints
+   TT hold worst -16.16 ps, total -78.67 ps, 20481 endpoints
+   FF setup worst 166.25 ps, total 0.00 ps, 20501 endpoints
+   FF hold worst -30.24 ps, total -911.81 ps, 20481 endpoints
+
+In ``shift`` the mean arrival is taken over that mode's registers (SS
+838.6 ps, TT 658.3 ps, FF 551.2 ps for ``clk_core``), and the copy again
+matches at every corner (setup at SS +678.58 ps, hold at FF -30.24 ps,
+9,704 setup endpoints). The misses are the route's own, which the timing
+ECOs mend; they show that the comparison holds on a layout that fails as
+well. This folder is a trial and no hand-off: the views of record come
+from ``make handoff`` on the layout of record, which has not run on this
+machine.

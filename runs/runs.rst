@@ -371,3 +371,14 @@ placement parasitics and ideal clocks.
      - 0 router violations; ``drc`` pass
      - 4,264.6 um2 of cells, 61.1% routed
      - *Tile sign-off with the smaller clock buffers*, section *Power over the peak workload*; *Hand-off views*
+   * - top, sixth machine, power and drop at the peak workload on the route before the timing ECOs (``build/signoff/top_route_peak``, ``--only power,ir``)
+     - ``ltm_top``
+     - dce6129 (flow 4d3db7e)
+     - routed, partial sign-off: ``power`` and ``ir`` pass; 245.46 mW, drop VDD 1.135%, VSS 1.369%
+     - --
+     - --
+     - --
+     - 0
+     - 0 router violations
+     - --
+     - *Top early static IR drop*, section *Routed top at the peak workload*; ``runs/top_ir_peak.txt``

@@ -280,3 +280,49 @@ same workload) then read:
      - inside T2 (313.875, 31.077)
 
 Both are within 1.8%, and the worst node of each now lies inside a tile.
+
+Routed top at the peak workload
+-------------------------------
+
+Sign-off's power now counts only the sweep, from ``workload_start_ns`` to
+``workload_end_ns`` of the bench's workload run (1,126 to 67,545 ns), each
+``ltm_tile`` with its own run's power over the same window (15.83 mW),
+and each SRAM at 5 mW in all (``macro_mw.fakeram_256x64 = 1.84`` over its
+Liberty figure). ``signoff run signoff/ltm_top.toml --only power,ir -j 4
+--out build/signoff/top_route_peak`` on the sixth machine's route before
+the timing ECOs (``build/top_route``, flow 4d3db7e; power 428 s, ir
+1,270 s; excerpt in ``runs/top_ir_peak.txt``) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Whole bench run, SRAMs at Liberty (fifth machine, layout of record)
+     - Peak workload (sixth machine, route before the ECOs)
+   * - power
+     - 203.62 mW
+     - 245.46 mW, of which 226.65 mW the tiles and SRAMs (8 x 15.83 + 20 x 5.00)
+   * - VDD drop
+     - 1.09% (7.65 mV)
+     - 1.135% (7.94 mV), inside T1 (187.299, 31.461)
+   * - VSS drop
+     - 1.32% (9.22 mV)
+     - 1.369% (9.58 mV), inside T2 (313.875, 31.077)
+   * - worst tile, own drop report
+     - T2 and T5, 1.317% (VSS)
+     - T2, 1.369% (VSS); T5 1.368%
+   * - worst SRAM, own drop report
+     - ``u_bank_19``, 0.409% (VSS)
+     - ``u_bank_19``, 0.607% (VSS)
+
+Both rails stay within the top's 1.8%, and no tile or SRAM fails the
+project's drop report (``flow/ir/drop_report.tcl`` on that run's ``ir/``).
+The worst node moved little: the tiles' current rose by 4%, and the 58%
+more current of the SRAMs flows in the center block, which lies between
+two bump runs. With a tile's own 0.389% (VSS, its sign-off over the same
+window), the worst cell sees 1.76% against the 2.4% that the
+specification's 3% at 1.25 times peak leaves at the workload's power.
+
+The timing ECOs after this route swap thresholds and add or resize cells,
+and change no part of the grid; ``power`` and ``ir`` have not run on the
+layout of record on this machine.

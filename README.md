@@ -52,7 +52,7 @@ figures of the route before the ECOs name `build/top_route`.
 | top sign-off, whole run | SIGNOFF PASS | fifth machine, with power over the whole bench run: **SIGNOFF PASS**, 29 passed (not applicable: `frozen`, `antenna`, `rebuilt`, `faults`, `record`), on the layout of record (`build/signoff/ltm_top_eco5vt3`, `--record`, c210cfb) and on the layout before its last swap (`build/signoff/ltm_top_eco5`, ec51d36). Before the ECOs (`build/signoff/ltm_top`, inside `make signoff`, 0c23f66): SIGNOFF FAIL, 26 passed | *Top clock tree and routing*, section *Fifth machine, next session*; `runs/top_signoff_route.txt` |
 | top timing, routed, 888 ps | sign-off slack | layout of record, both modes: setup at SS +2.3 ps in `func` (`clock_gate_1_12`'s enable; +678.6 ps in `shift`), TNS 0; hold at FF +1.4 ps (`u_bank_9.sram_address[4]`), at TT +11.3 ps, at SS +15.3 ps; no pin over a slew limit; clock skew 205 ps, port skew 28.9 ps. Route before the ECOs (`build/top_route`): setup -34.2 ps (31 endpoints, TNS -409 ps), hold at FF -29.2 ps (107), at TT -16.0 ps (15), 9 slew pins | same |
 | tile-to-parent paths, flat | positive slack | layout of record (`build/top_route_eco5_vt3_flat`): every check passes in both modes at SS and FF; worst `cfg_` setup +1.6 ps at SS (T1's `cfg_rdata[9]`), worst hold +7.5 ps at FF (T6's `res_data[2]`). Route before the ECOs (`build/top_route_flat`): four tiles' `cfg_` returns miss setup at SS, worst T1 -32.8 ps | same |
-| static IR, top share | 1.8% per rail at the peak workload's power | at the peak workload: not yet run on the top. Fifth machine's layout of record, at the whole bench run's power and the SRAMs' Liberty 3.16 mW each, below the specified peak: power 203.62 mW with the tiles counted: VDD 1.09% (7.65 mV), VSS 1.32% (9.22 mV); own drop report (`build/top_route_eco5_vt3_ir`): worst tile T2 and T5 at 1.317% (VSS), worst SRAM `u_bank_19` at 0.409% (VSS), no failure | *Top clock tree and routing*, section *Fifth machine, next session*; `build/signoff/ltm_top_eco5vt3` |
+| static IR, top share | 1.8% per rail at the peak workload's power | at the peak workload, on the sixth machine's route before the timing ECOs (`build/top_route`, `signoff run --only power,ir`, `build/signoff/top_route_peak`, flow 4d3db7e): power 245.46 mW (tiles 8 x 15.83 mW, SRAMs 20 x 5 mW), VDD 1.135% (7.94 mV), VSS 1.369% (9.58 mV), both pass; own drop report: worst tile T2 at 1.369% (VSS), worst SRAM `u_bank_19` at 0.607% (VSS), no failure. Not yet run on the layout of record at that workload. Fifth machine's layout of record at the whole bench run's power with the SRAMs at Liberty (203.62 mW): VDD 1.09%, VSS 1.32% | *Top early static IR drop*, section *Routed top at the peak workload*; `runs/top_ir_peak.txt` |
 | absorption | at most 96 cycles | 27 cycles | bench, workload run; dce6129 |
 | settings loop | at most 9 cycles | 8 cycles | bench, train run; dce6129 |
 | bench | BENCH PASS, under 40 s | 10 runs pass, about 33 s | bench at both levels; 9f66867 |
@@ -68,18 +68,24 @@ over the peak workload** (sixth machine, `build/signoff/ltm_tile`,
 buffers*, section *Power over the peak workload*). **`ltm_top` read
 SIGNOFF PASS on the fifth machine, but that run counted power over the
 whole bench run and each SRAM at its Liberty 3.16 mW, below the specified
-peak. Its layout of record was lost with that machine; the rebuild on the
-sixth had routed `build/top_route` (0 violations) and was writing its
-final report when these figures were written, so the
-top is not signed off at the peak workload yet.**
+peak. Its layout of record was lost with that machine. The sixth machine
+has routed `build/top_route` again (0 violations) and was running the
+timing ECOs of `make top-eco` towards the layout of record when these
+figures were written, so the top is not signed off at the peak workload
+yet.**
 
-- Peak workload: sign-off's power now counts from the sweep's start to its
+- Peak workload: sign-off's power counts from the sweep's start to its
   end (`workload_start_ns` to `workload_end_ns`, 1,126 to 67,545 ns) at
   both levels, and each SRAM at 5 mW in all (`macro_mw` 1.84 mW over its
   Liberty clock and leakage power). The tile draws 15.83 mW over the
   sweep against 15.23 mW over the whole run; its drop is unchanged (VDD
-  0.343%, VSS 0.389%, limit 0.6%). The top's power, drop and own drop
-  report at that workload have not run.
+  0.343%, VSS 0.389%, limit 0.6%). The top, on this machine's route
+  before the timing ECOs (`build/top_route`, `signoff run --only
+  power,ir`): 245.46 mW, drop VDD 1.135%, VSS 1.369% (limit 1.8%); the
+  project's drop report finds no tile or SRAM over 1.8% (worst T2 at
+  1.369%, `u_bank_19` at 0.607%). The ECOs change no part of the grid;
+  the layout of record's own power and drop at that workload have not
+  run.
 - Port clock phase: the `fe_` budgets, and those of the `ad_` ports and
   the `clk_core` scan ports in `func`, count from `clk_core`'s mean
   arrival at the parent's registers, which no port gives. That arrival
@@ -91,8 +97,10 @@ top is not signed off at the peak workload yet.**
 - Hand-off: `make handoff` builds both levels' views, the top's from the
   layout of record with the RVT views, and writes SDCs that stand without
   sign-off's helper and time each layout as the originals do (checked at
-  every corner). It has run on the tile only (run record *Hand-off
-  views*).
+  every corner). It has run on the tile; the top's part has run only as
+  a trial on the route before the timing ECOs (17 minutes, the copies
+  match at every corner in both modes), not yet on the layout of record
+  (run record *Hand-off views*).
 - CI holds the tile's global placement and the top's early floorplan to
   the floorplan and scan targets, keep-outs included (run record *Tile
   synthesis and placement*, section *Floorplan and scan checks in CI*).
