@@ -18,14 +18,20 @@ register's clock pin into the copy as the ``-reference_pin``, with
 clock's mean arrival at the registers at each corner. ``flow/handoff/sdc.sh``
 then times the layout with the original and with the copy and requires the
 same worst slack, total negative slack and endpoint count for setup and
-hold at every corner. That comparison is coarse: a copy that named another
-register would pass it wherever the worst paths do not count from that
-register.
+hold at every corner, and the same worst slack of the paths from the
+inputs and of those to the outputs, whose budgets count from the named
+register. The first version compared only the whole layout's figures,
+which a copy naming another register would pass wherever the worst paths
+do not count from that register; the port paths were added for that
+(``flow/handoff/check_sdc.tcl``).
 
 Tile, sixth machine (``build/tile``, the rebuild of fa02175's tile inputs)
 ---------------------------------------------------------------------------
 
-Each mode took about 3.5 minutes (one write and two timing runs)::
+Each mode took about 3.5 minutes (one write and two timing runs) with
+the whole tile's figures alone, and 6 minutes with the port paths
+(``flow/handoff/sdc.sh ltm_tile`` into ``build/handoff_check/ltm_tile``,
+the same layout)::
 
    clk_core: budgets from g_lane[0].u_rx_lane.u_data_aligner.previous[25]$_DFF_P_/CLK
    clk_core mean arrival at its registers: SS 199.9 ps TT 145.5 ps FF 113.6 ps
@@ -35,6 +41,18 @@ Each mode took about 3.5 minutes (one write and two timing runs)::
    TT hold worst 18.47 ps, total 0.00 ps, 8311 endpoints
    FF setup worst 136.77 ps, total 0.00 ps, 8311 endpoints
    FF hold worst 9.86 ps, total 0.00 ps, 8311 endpoints
+   SS setup from inputs worst 61.69 ps
+   SS setup to outputs worst 39.21 ps
+   SS hold from inputs worst 46.72 ps
+   SS hold to outputs worst 78.35 ps
+   TT setup from inputs worst 112.82 ps
+   TT setup to outputs worst 101.18 ps
+   TT hold from inputs worst 27.38 ps
+   TT hold to outputs worst 51.35 ps
+   FF setup from inputs worst 140.97 ps
+   FF setup to outputs worst 136.77 ps
+   FF hold from inputs worst 17.57 ps
+   FF hold to outputs worst 36.07 ps
 
 In ``shift`` the reference is ``g_lane[0].u_rx_lane.class_mask[23]``'s
 clock pin (SS 195.6 ps, TT 142.9 ps, FF 112.0 ps), and the copy again
@@ -43,13 +61,19 @@ times the tile as the original does (setup at SS +2,779.45 ps, hold at FF
 loads, not sign-off's port settings, so their slacks differ from the
 sign-off run's in ``shift``.
 
-The probe ``tests/handoff/sdc_probe.sh`` names ``cfg_rdata[0]``'s flop,
-at the inner edge, in a copy of the ``func`` SDC, and the comparison sees
-it::
+The probe ``tests/handoff/sdc_probe.sh`` names another register in a
+copy of the ``func`` SDC, and the comparison sees each (5 min 54 s):
 
-   < SS setup worst 30.26 ps, total 0.00 ps, 8311 endpoints
-   > SS setup worst 28.18 ps, total 0.00 ps, 8311 endpoints
-   PROBE PASS the comparison sees another reference register
+- ``cfg_rdata[0]``'s flop, at the inner edge: setup at SS 30.26 to
+  28.18 ps, at TT 101.18 to 89.69 ps;
+- ``g_lane[0].u_rx_lane.class_mask[23]``, the register that the ``shift``
+  copy names: setup to the outputs at SS 39.21 to 34.30 ps, from the
+  inputs 61.69 to 66.60 ps, and at TT to the outputs 101.18 to 98.14 ps.
+
+In both cases the whole tile's figures change too, since the worst setup
+path at TT ends at an output; no register was found that only the port
+paths would see on this tile, so that the added lines are not yet seen to
+catch what the first version missed.
 
 Top, sixth machine: trial on the route before the timing ECOs
 ---------------------------------------------------------------
@@ -79,6 +103,7 @@ In ``shift`` the mean arrival is taken over that mode's registers (SS
 matches at every corner (setup at SS +678.58 ps, hold at FF -30.24 ps,
 9,704 setup endpoints). The misses are the route's own, which the timing
 ECOs mend; they show that the comparison holds on a layout that fails as
-well. This folder is a trial and no hand-off: the views of record come
+well. This trial ran the first version of the comparison, without the
+port paths. This folder is a trial and no hand-off: the views of record come
 from ``make handoff`` on the layout of record, which has not run on this
 machine.

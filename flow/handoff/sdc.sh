@@ -18,9 +18,9 @@ for mode in func shift; do
   for sdc in constraints/${level}_$mode.sdc $out/${level}_$mode.sdc; do
     SDC=$sdc openroad -no_init -no_splash -exit flow/handoff/check_sdc.tcl > $out/check_$mode.log 2>&1 ||
       { tail -20 $out/check_$mode.log; exit 1; }
-    grep -E "^(SS|TT|FF) (setup|hold) worst" $out/check_$mode.log > $out/slack_${mode}_$(basename $(dirname $sdc)).txt
+    grep -E "^(SS|TT|FF) (setup|hold) (worst|from inputs worst|to outputs worst) " $out/check_$mode.log > $out/slack_${mode}_$(basename $(dirname $sdc)).txt
   done
-  test "$(wc -l < $out/slack_${mode}_constraints.txt)" -eq 6 ||
+  test "$(grep -c " ps" $out/slack_${mode}_constraints.txt)" -eq 18 ||
     { echo "SDC FAIL $mode: the original's slacks were not all reported"; exit 1; }
   diff $out/slack_${mode}_constraints.txt $out/slack_${mode}_$(basename $out).txt ||
     { echo "SDC FAIL $mode: the hand-off copy times the layout differently"; exit 1; }
