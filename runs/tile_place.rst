@@ -231,7 +231,16 @@ floorplan check stopped the target::
    tile floorplan: 3 failures
    make: *** [Makefile:54: tile-gp] Error 1
 
-The clock line is a side effect of a chain with no flops. The probe
+The clock line was a side effect of a chain with no flops. The check now
+says ``FAIL chain N holds no flop`` there, and the probe holds it with a
+bad input of its own (a tile's ``scan_out[1]`` joined to ``scan_in[1]``'s
+net; ``tclsh tests/floorplan/bad_inputs.tcl`` on this machine's CI
+databases, 36 s, ``probe: pass``)::
+
+   FAIL chain 1 holds no flop
+   FAIL the chains hold 2971 of 3962 scan flops
+
+The probe
 ``tests/floorplan/bad_inputs.tcl`` builds bad inputs outside the repository
 from CI's databases and passes when both checks pass on those databases and
 fail on each bad input::

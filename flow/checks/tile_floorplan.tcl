@@ -283,7 +283,9 @@ for {set chain 0} {$chain < 4} {incr chain} {
   if {$stage eq ""} {
     fail "chain $chain breaks after $length flops"
   }
-  if {[dict size $clocks] != 1} {
+  if {[dict size $clocks] == 0} {
+    fail "chain $chain holds no flop"
+  } elseif {[dict size $clocks] > 1} {
     fail "chain $chain mixes clocks [dict keys $clocks]"
   }
   lappend lengths $length

@@ -1,6 +1,7 @@
 # openroad -exit tests/floorplan/bad_database.tcl with DATABASE, OUT and
 # PROBE_EDIT: fe_pin (a tile's fe_rx_data[40] on the inner edge), scan_link
-# (a tile's chain 2 cut before its 500th flop), corner_pin (a tile's
+# (a tile's chain 2 cut before its 500th flop), empty_chain (a tile's
+# scan_out[1] joined to scan_in[1]), corner_pin (a tile's
 # fe_rx_data[0] at the corner), sram_orient (bank 0's SRAM in R0),
 # sram_halo (bank 0's SRAM without its halo) or adapter_blockage (the
 # top row under the adapter's ports open to cells)
@@ -33,6 +34,12 @@ switch $::env(PROBE_EDIT) {
     set inst [$block findInst $found]
     [$inst findITerm SI] disconnect
     puts "probe: scan input of $found, chain 2 position 500, disconnected"
+  }
+  empty_chain {
+    set out [$block findBTerm "scan_out\[1\]"]
+    $out disconnect
+    $out connect [[$block findBTerm "scan_in\[1\]"] getNet]
+    puts "probe: scan_out\[1\] joined to scan_in\[1\]'s net, chain 1 without a flop"
   }
   corner_pin {
     set bpin [lindex [[$block findBTerm "fe_rx_data\[0\]"] getBPins] 0]

@@ -75,6 +75,10 @@ bad_database $tile_db scan_link $scratch/tile_scan_link.odb
 check "tile, chain 2 cut" tile_floorplan.tcl $scratch/tile_scan_link.odb $root \
   "FAIL chain 2 breaks after 500 flops"
 
+bad_database $tile_db empty_chain $scratch/tile_empty_chain.odb
+check "tile, chain 1 without a flop" tile_floorplan.tcl $scratch/tile_empty_chain.odb $root \
+  "FAIL chain 1 holds no flop"
+
 bad_database $tile_db corner_pin $scratch/tile_corner_pin.odb
 check "tile, front-end pin at the corner" tile_floorplan.tcl $scratch/tile_corner_pin.odb $root \
   "FAIL port fe_rx_data\[0\] is within 2 um of a corner"
