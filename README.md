@@ -69,10 +69,13 @@ buffers*, section *Power over the peak workload*). **`ltm_top` read
 SIGNOFF PASS on the fifth machine, but that run counted power over the
 whole bench run and each SRAM at its Liberty 3.16 mW, below the specified
 peak. Its layout of record was lost with that machine. The sixth machine
-has routed `build/top_route` again (0 violations) and was running the
-timing ECOs of `make top-eco` towards the layout of record when these
-figures were written, so the top is not signed off at the peak workload
-yet.**
+has routed `build/top_route` again (0 violations) and run the first two
+of the timing ECOs of `make top-eco` (`build/top_route_vt`,
+`build/top_route_vt_eco4`, the fifth machine's counts); the named-edit
+ECO (`build/top_route_eco5`) was in its router when these figures were
+written, and three threshold-swap steps follow it. So the top is not
+signed off at the peak workload yet, and its hand-off has not been built
+from the layout of record.**
 
 - Peak workload: sign-off's power counts from the sweep's start to its
   end (`workload_start_ns` to `workload_end_ns`, 1,126 to 67,545 ns) at
@@ -97,16 +100,19 @@ yet.**
 - Hand-off: `make handoff` builds both levels' views, the top's from the
   layout of record with the RVT views, and writes SDCs that stand without
   sign-off's helper and time each layout as the originals do (checked at
-  every corner). It has run on the tile; the top's part has run only as
-  a trial on the route before the timing ECOs (17 minutes, the copies
-  match at every corner in both modes), not yet on the layout of record
-  (run record *Hand-off views*).
+  every corner). The comparison also holds the worst slack of the paths
+  from the inputs and to the outputs, which count from the named
+  register. It has run on the tile; the top's part has run only as a
+  trial on the route before the timing ECOs, with the whole layout's
+  figures alone (17 minutes, the copies match at every corner in both
+  modes), not yet on the layout of record (run record *Hand-off
+  views*).
 - CI holds the tile's global placement and the top's early floorplan to
   the floorplan and scan targets, keep-outs included (run record *Tile
   synthesis and placement*, section *Floorplan and scan checks in CI*).
-  CI rehearsal on a clean clone of ca2f7b2 with an empty HOME: rc 0,
-  1,205 s, niced beside the top's router; later commits change documents
-  only.
+  CI rehearsal on a clean clone of c27e6f1 with an empty HOME: rc 0,
+  2,052 s, niced beside the top's router (a clone's CI alone took 807 s
+  before); later commits change documents only.
 
 Figures of the fifth machine (layouts lost; run record *Top clock tree
 and routing*, sections *Fifth machine: make signoff end to end, and the
