@@ -71,9 +71,9 @@ whole bench run and each SRAM at its Liberty 3.16 mW, below the specified
 peak. Its layout of record was lost with that machine. The sixth machine
 has routed `build/top_route` again (0 violations) and run the first two
 of the timing ECOs of `make top-eco` (`build/top_route_vt`,
-`build/top_route_vt_eco4`, the fifth machine's counts); the named-edit
-ECO (`build/top_route_eco5`) was in its router when these figures were
-written, and three threshold-swap steps follow it. So the top is not
+`build/top_route_vt_eco4`) and the named-edit ECO (`build/top_route_eco5`,
+0 router violations, 945,837 um, 628,607 vias), each with the fifth
+machine's counts; three threshold-swap steps follow it. So the top is not
 signed off at the peak workload yet, and its hand-off has not been built
 from the layout of record.**
 
