@@ -219,9 +219,9 @@ top-eco:
 
 # hand-off views of both levels: the tile's from its routed layout and the
 # committed views, the top's from the layout of record (route_flow.mk);
-# each mode's SDC names its budgets' reference registers, so it stands
-# without sign-off's helper, and must time the layout as the original does
-# (flow/handoff/sdc.sh)
+# an SDC for each mode and corner names that corner's reference registers
+# for its budgets, so it stands without sign-off's helper, and must time
+# the layout at its corner as the original does (flow/handoff/sdc.sh)
 TILE_HANDOFF := build/handoff/ltm_tile
 handoff:
 	test -f $(TILE_RESULTS)/6_final.odb

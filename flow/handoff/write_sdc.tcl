@@ -1,11 +1,13 @@
 # openroad -exit flow/handoff/write_sdc.tcl, with FLOW_HOME, DATABASE, SPEF,
-# SDC_IN and SDC_OUT set, and optional MACRO_LIBS_SS, MACRO_LIBS_TT and
-# MACRO_LIBS_FF (each a list of Liberty files)
+# CORNER, SDC_IN and SDC_OUT set, and optional MACRO_LIBS_SS, MACRO_LIBS_TT
+# and MACRO_LIBS_FF (each a list of Liberty files): the mode's SDC for that
+# corner
 source [file dirname [info script]]/load.tcl
 
 # The mode's SDC takes its port budgets from the register nearest the mean
-# clock arrival at every corner, found by a sign-off helper that an
-# integrator does not have. Each such register is named in the copy instead.
+# clock arrival, found at each corner by a sign-off helper that an
+# integrator does not have. The copy for this corner names that corner's
+# register instead.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_IN)
 set chosen {}
@@ -14,21 +16,17 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
   dict set chosen $clock $pin
 }
 
-# insertion delay of each such clock at every corner, for the port table
+# insertion delay of each such clock at this corner, for the port table
 set delays {}
 dict for {clock pin} $chosen {
-  set line "# $clock mean arrival at its registers:"
-  foreach corner {ss tt ff} {
-    append line [format " %s %.1f ps" [string toupper $corner] [mean_clock_arrival $clock $corner]]
-  }
-  lappend delays $line
+  lappend delays [format "# %s mean arrival at its registers: %s %.1f ps" $clock $upper [mean_clock_arrival $clock $corner]]
 }
 
 set input [open $::env(SDC_IN)]
 set lines [split [string trimright [read $input] "\n"] "\n"]
 close $input
 set output [open $::env(SDC_OUT) w]
-puts $output "# written by flow/handoff/write_sdc.tcl from [file tail $::env(SDC_IN)] and [file tail $::env(DATABASE)]"
+puts $output "# written by flow/handoff/write_sdc.tcl from [file tail $::env(SDC_IN)] and [file tail $::env(DATABASE)], for the $upper corner alone"
 foreach line $delays {
   puts $output $line
 }
