@@ -312,12 +312,13 @@ subsystem is, in picoseconds:
 No port gives that phase of ``clk_core``, so the ``fe_`` and ``ad_`` budgets
 count from a phase that neither the front end nor the adapter receives.
 Seen from ``clk_core`` at its pin, each is late by the clock's insertion
-delay of ``clk_core``: 839.3 ps at SS, 656.3 ps at TT and 548.1 ps at FF on
-the routed top before its timing ECOs. At SS this is nearly the 888 ps
-period, so an ``ad_`` output that meets its budget is valid about one cycle
-after the pin's edge. This is an open miss of the
-design. The hand-off SDC of each mode names the register whose clock pin
-is the reference and gives the insertion delay at each corner.
+delay of ``clk_core``: 839.4 ps at SS, 662.7 ps at TT and 560.5 ps at FF on
+the top's layout of record. At SS this is nearly the 888 ps period, so an
+``ad_`` output that meets its budget is valid about one cycle after the
+pin's edge. This is an open miss of the design. The reference register
+differs between corners, so the hand-off gives one SDC for each mode and
+corner; each names the register whose clock pin is that corner's
+reference and gives that corner's insertion delay.
 
 Tile data path
 --------------

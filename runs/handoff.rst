@@ -10,19 +10,20 @@ swaps. The top's target had copied GDS, netlist and SPEF from the route
 before the timing ECOs and written its Liberty without the RVT views.
 
 The project's SDCs take their port budgets from sign-off's helper
-``at_mean_arrival``, which an integrator does not have. The hand-off copy of
-each mode's SDC (``flow/handoff/write_sdc.tcl``) loads the layout at all
-three corners, lets the helper choose its register, and writes that
-register's clock pin into the copy as the ``-reference_pin``, with
-``set_propagated_clock`` in place of the helper. Its header gives the
-clock's mean arrival at the registers at each corner. ``flow/handoff/sdc.sh``
-then times the layout with the original and with the copy and requires the
-same worst slack, total negative slack and endpoint count for setup and
-hold at every corner, and the same worst slack of the paths from the
-inputs and of those to the outputs, whose budgets count from the named
-register. The first version compared only the whole layout's figures,
-which a copy naming another register would pass wherever the worst paths
-do not count from that register; the port paths were added for that
+``at_mean_arrival``, which an integrator does not have. Sign-off times
+each corner in a session of its own, and the helper picks at each corner
+the register nearest that corner's mean clock arrival, so the reference
+differs between corners. ``flow/handoff/write_sdc.tcl`` therefore loads
+the layout at one corner, lets the helper choose its register, and writes
+a copy of the mode's SDC for that corner with the register's clock pin as
+the ``-reference_pin`` and ``set_propagated_clock`` in place of the
+helper; its header gives that corner's mean arrival. ``make handoff``
+hands off ``LEVEL_MODE_CORNER.sdc`` for both modes at SS, TT and FF.
+``flow/handoff/sdc.sh`` runs the three corners side by side, each in its
+own session, times the layout with the original and with the copy, and
+requires the same worst slack, total negative slack and endpoint count
+for setup and hold, and the same worst slack of the paths from the inputs
+and of those to the outputs, whose budgets count from the named register
 (``flow/handoff/check_sdc.tcl``).
 
 Tile, sixth machine (``build/tile``, the rebuild of fa02175's tile inputs)
@@ -107,3 +108,82 @@ well. This trial ran the first version of the comparison, without the
 port paths. This folder is a trial and no hand-off: the views of record come
 from ``make handoff`` on the layout of record, which has not run on this
 machine.
+
+Sixth machine: one corner a session
+-----------------------------------
+
+``make handoff`` on the layout of record (``build/top_route_eco5_vt3``)
+first ran in the form above, with all three corners loaded in one
+session and one SDC for each mode. It passed its comparison, but its
+figures were not sign-off's. In ``func`` it named ``u_bank_1.data[24]``
+for ``clk_core`` at every corner and read hold at FF -0.46 ps (total
+-2.56 ps), where the whole sign-off of the same layout reads +1.37 ps. A
+report of the worst hold paths at FF from that session named the path
+from ``fe_rx_data[939]`` into T5, with the reference clock pin at
+511.7 ps. Sign-off's FF session names ``u_control.g_tile[2].skew[23]``,
+whose clock pin lies at 524.2 ps, and reads that path at +4.27 ps; its SS
+and TT sessions name ``u_bank_0.data[52]`` and
+``u_collect.g_tile[0].total[10]``. With all corners loaded, the helper
+chose one register for all three, and the mean arrivals at TT and FF
+(656.3 and 548.1 ps) were not those of sign-off's sessions (662.7 and
+560.5 ps). The cause was not the parasitics: the same check on sign-off's
+own SPEF (``build/signoff/ltm_top/parasitics/FF.spef``) gave the same
+figures to 0.01 ps.
+
+The same run showed a fault in the port-path lines of
+``check_sdc.tcl``: they took the first path of a search that returns the
+worst path of each path group, not the worst of them. They read "FF hold
+from inputs worst 18.41 ps" while that session's worst input path stood
+at -0.46 ps. In the FF session of the layout of record, the search from
+the inputs returns ``apb_pwdata[9]`` at 20.16 ps (``clk_apb``) first and
+``ad_train_start`` at 1.38 ps (``clk_core``) second; the first version
+reported 20.16 ps. The lines now take the worst of all groups.
+
+``flow/handoff/load.tcl`` now loads one corner, named by ``CORNER`` (a
+run with ``CORNER=xx`` stops with "FAIL CORNER is xx, not one of SS, TT
+and FF"). ``sdc.sh`` writes and checks each corner in its own session,
+three side by side. ``make handoff`` then took 18 minutes for both
+levels. The top's copies name sign-off's registers at each corner, and
+time the layout as sign-off does::
+
+   clk_core: budgets from u_bank_0.data[52]$_SDFFE_PP0P_/CLK (SS),
+     u_collect.g_tile[0].total[10]$_DFFE_PP_/CLK (TT),
+     u_control.g_tile[2].skew[23]$_SDFFE_PN0P_/CLK (FF)
+   clk_core mean arrival at its registers: SS 839.4 ps, TT 662.7 ps, FF 560.5 ps
+   clk_apb mean arrival at its registers: SS 151.1 ps, TT 112.4 ps, FF 90.6 ps
+   SS setup worst 2.27 ps, total 0.00 ps, 20501 endpoints
+   SS hold worst 15.29 ps, total 0.00 ps, 20481 endpoints
+   TT setup worst 114.88 ps, total 0.00 ps, 20501 endpoints
+   TT hold worst 11.34 ps, total 0.00 ps, 20481 endpoints
+   FF setup worst 164.32 ps, total 0.00 ps, 20501 endpoints
+   FF hold worst 1.37 ps, total 0.00 ps, 20481 endpoints
+   SS setup to outputs worst 35.47 ps
+   FF hold from inputs worst 1.38 ps
+
+Sign-off's figures of the same layout are setup at SS +2.27 ps, at TT
++114.88 ps, hold at FF +1.37 ps, output setup at SS +35.47 ps, and mean
+arrivals of 839.4, 662.7 and 560.5 ps. In ``shift`` the copies read
+setup +678.58, +741.21 and +777.29 ps at SS, TT and FF, sign-off's
+figures, and hold at FF +4.44 ps (``cfg_return_data[126]`` into
+``cfg_return_data[114]``). Sign-off reads hold at FF in ``shift``
++1.37 ps on the ``func`` path from ``access_address[5]`` into
+``u_bank_9.sram_address[4]``'s D pin. In the hand-off's FF session with
+the ``shift`` SDC, the search for paths to that pin finds none, since
+``scan_en`` at 1 disables it. Why sign-off's ``shift`` run times it has
+not been looked into.
+
+The tile's copies, from its routed layout: in ``func`` SS setup +30.26 ps,
+TT +98.65 ps, FF hold +10.16 ps (the tile's sign-off reads +10.2 ps; the
+session with all corners loaded had read +9.86 ps); ``clk_core``'s mean
+arrival 199.9, 147.4 and 117.0 ps at SS, TT and FF. In ``shift``
+SS setup +2,779.42 ps and FF hold +13.88 ps, mean arrival 195.6, 144.7
+and 115.2 ps. These runs take the SDC's own drivers and loads, not
+sign-off's port settings, so their slacks in ``shift`` differ from the
+sign-off run's.
+
+The probe ``tests/handoff/sdc_probe.sh`` now works on the tile's copy of
+``func`` at SS (1 min 51 s). Both registers are seen: ``cfg_rdata[0]``'s
+flop moves the worst setup (30.26 to 28.18 ps) and the port paths; the
+register of the class masks moves only the port paths (setup to the
+outputs 39.22 to 34.30 ps, from the inputs 61.68 to 66.60 ps), which the
+whole tile's figures alone would not have seen.

@@ -382,3 +382,25 @@ placement parasitics and ideal clocks.
      - 0 router violations
      - --
      - *Top early static IR drop*, section *Routed top at the peak workload*; ``runs/top_ir_peak.txt``
+   * - top, sixth machine, layout of record (``build/top_route_eco5_vt3``, ``make top-eco``), whole sign-off at the peak workload (``build/signoff/ltm_top``, ``--record``)
+     - ``ltm_top``
+     - dce6129 (flow f6481aa)
+     - GDS, whole sign-off: SIGNOFF PASS, 29 passed; 245.46 mW, drop VDD 1.135%, VSS 1.369%; flat timing, drop report, checks and scan flush pass
+     - +2.27
+     - 0
+     - +1.37 (FF), +11.3 (TT)
+     - 0
+     - 0 router violations; ``drc`` pass
+     - 56,657 instances; 945,837 um, 628,607 vias
+     - *Top clock tree and routing*, section *Sixth machine: the timing ECO chain*; *Top early static IR drop*, section *Layout of record at the peak workload*; ``runs/top_signoff_route.txt``, ``runs/top_ir_record.txt``
+   * - hand-off of both levels, one SDC for each mode and corner (``make handoff``)
+     - ``ltm_tile``, ``ltm_top``
+     - dce6129 (flow of the commit that adds this row)
+     - hand-off views; the copies time each layout as the originals and as sign-off do
+     - +2.27 (top), +30.26 (tile)
+     - 0
+     - +1.37 (top, FF), +10.16 (tile, FF)
+     - --
+     - --
+     - --
+     - *Hand-off views*, section *Sixth machine: one corner a session*

@@ -27,7 +27,7 @@ ltm_top,exceptions,28
 ltm_top,hold_slack_ns,0.001367
 ltm_top,max_delays_ns,5.888
 ltm_top,period_ns,0.888
-ltm_top,power_mw,203.617
+ltm_top,power_mw,245.461
 ltm_top,setup_slack_ns,0.002271
 ltm_top,synth_cells,36414
 ltm_top,timed_endpoints,40900

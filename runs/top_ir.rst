@@ -324,5 +324,19 @@ window), the worst cell sees 1.76% against the 2.4% that the
 specification's 3% at 1.25 times peak leaves at the workload's power.
 
 The timing ECOs after this route swap thresholds and add or resize cells,
-and change no part of the grid; ``power`` and ``ir`` have not run on the
-layout of record on this machine.
+and change no part of the grid.
+
+Layout of record at the peak workload
+-------------------------------------
+
+The whole sign-off of the layout of record (``build/top_route_eco5_vt3``,
+``build/signoff/ltm_top``, ``--record``, flow f6481aa; ``power`` 706 s and
+``ir`` 1,368 s into the run) reads the same figures as the route before
+the ECOs: 245.46 mW, of which 226.65 mW the tiles and SRAMs; VDD 1.135%
+(7.94 mV, inside T1 at 187.299, 31.461) and VSS 1.369% (9.58 mV, inside
+T2 at 313.875, 31.077), both within 1.8%. The drop report (``make -f
+flow/top/route_flow.mk ir-report ROUTE_WORK=build/top_route_eco5_vt3
+SIGNOFF_OUT=build/signoff/ltm_top``) finds no failure; worst tile T2 at
+1.369% (VSS), worst SRAM ``u_bank_19`` at 0.607% (VSS). Four SRAM
+figures differ from the route's by 0.001%. Every tile and SRAM is in
+``runs/top_ir_record.txt``.
